@@ -1,0 +1,210 @@
+che design plan
+===============
+
+``che`` re-estimates the channel of every subcarrier of an upstream OFDMA minislot from its own
+decisions and equalizes the minislot a second time with the result. One instance serves all eight
+upstream channels of the headend receiver, about 0.7 G subcarrier samples per second. It is built
+flat on ASAP7 at 1.0625 GHz (941.18 ps) with ten ``fakeram_256x64`` macros. The port behaviour is
+specified in ``doc/interface.rst``. This plan covers the internal design, the floorplan and the
+clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``che_sequencer``
+     - ms and fc ingress, the table of 16 minislot slots, the frame counter, the row pipeline that
+       issues first pass, re-estimate and second pass, the sample and decision memory addresses, the
+       coefficient memory rotation and its word queues, output credits
+   * - ``che_sample_mem``
+     - eight macros as four banks of two 64-bit halves, the bank mux and the three row registers
+   * - ``che_lane`` (two)
+     - coefficient register and complex multiply with rounding to the slicer's scale; lane 0 runs
+       the first pass with ``c1``, lane 1 the second pass with ``c2``
+   * - ``che_slicer`` (one per lane)
+     - hard decision for the minislot's order, 12-bit label and 4-bit reliability
+   * - ``che_reestimator``
+     - sample times conjugate decision times the decision's energy reciprocal, the threshold, and
+       the average over the symbols of a subcarrier
+   * - ``che_coef_gen``, ``che_recip``
+     - pilot estimate, frequency smoothing, blend, and the refined coefficient by energy reciprocal
+       and conjugate
+   * - ``che_egress``
+     - dec and rc output buffers and the port flops
+   * - ``che_regbank``, ``che_config_cdc``
+     - AHB-Lite slave on ``hclk``; every crossing between ``hclk`` and ``clk_core``, the two core
+       configuration copies and the counters
+   * - ``che_sram_256x64``, ``che_clock_gate``, ``che_sync``, ``che_reset_sync``
+     - wrappers for the macro, the ICG cell, the synchronizer and the reset synchronizer
+
+The sizing parameter ``LANES`` is 2, one lane for each pass. The plan allowed 2 or 3. A third lane
+would need two received-sample accesses in some cycles and a second first-pass stream, and is not
+built. The trial synthesis count is recorded in ``runs/``.
+
+Frames and the row pipeline
+---------------------------
+
+Every unit works on rows of four samples, one row per four-cycle frame. A two-bit phase counter
+starts at 0 with the release of the core reset. The received-sample memory is accessed once per
+cycle in a fixed rotation, so it needs no arbitration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - received-sample access
+   * - 0
+     - ingress write of the ms beat accepted in phase 3 of the frame before
+   * - 1
+     - first-pass read
+   * - 2
+     - re-estimate read
+   * - 3
+     - second-pass read
+
+The bank of row ``r`` of slot ``s`` is ``r[1:0]`` and its address is ``{s, r[5:2]}``. Both halves
+of a bank share one address. Address, chip enable and write enable are registers in
+``che_sequencer`` that reach the macro pins through buffers only. The macro takes them at the edge
+that ends the access cycle, its ``rd_out`` passes the bank mux in the next cycle, and the row
+register of the reading stream loads at the end of that cycle. This is a one-cycle read, as in the
+256x128 plan. A read in phase ``q`` of frame ``F`` therefore gives a row register that holds from
+cycle ``4F + q + 2`` to ``4F + q + 5``, which is exactly the four cycles in which its lane takes
+the four samples.
+
+A minislot enters its first pass only when all of its ms and fc beats are stored. The sequencer then
+issues one row token a frame into a shift register of 33 positions. A token holds the slot and the
+row. Position 0 is the first-pass read, position 4 the re-estimate read and position 32 the
+second-pass read. The register shifts at every frame boundary unless the pipeline is held, and a
+held frame performs none of the three reads. The first pass of the next minislot follows in the
+frame after the last row of the previous one, so every pass runs back to back for any mix of sizes.
+Because the second pass trails the first by a fixed 32 frames, there is no per-minislot delay to
+compute. The lag covers the worst dependency, which is a full-size minislot: the refined coefficient
+word of subcarriers 2m and 2m+1 needs the average of subcarrier 2m+2, whose last sample lies up to 12
+rows after the first sample of subcarrier 2m.
+
+The decisions of the first pass are written into the decision memory at address
+``{slot[1:0], row}`` and read back by the re-estimate four frames later. At most four minislots
+fit in four frames, and consecutive slots differ in their two low bits, so no entry is overwritten
+before it is read.
+
+The pipeline is held for a frame when any of these is true:
+
+- the first-pass lane lacks a ``c1`` word the next row needs, or the second-pass lane lacks a ``c2``
+  word its next row needs
+- the next second-pass row would find no free entry in the dec output buffer (entries are reserved
+  at the second-pass read)
+- the next first-pass row completes an rc beat and no rc output buffer entry is free (entries are
+  reserved at the first-pass read, because the rc beat is formed much later)
+- the generator's queue of refined words waiting for the coefficient memory holds three or more
+
+For minislots of three or more symbols with both outputs ready, none of these ever happens. This is
+checked by an assertion in the sequencer and by the exact dec timing in the testbench.
+
+Coefficient memory
+------------------
+
+The coefficient macro holds, for each of the 16 slots, eight first-pass words and eight refined
+words. Its address is ``{slot, kind, pair}``, where kind 0 is ``c1`` and 1 is ``c2``, and a word holds
+the coefficients of subcarriers ``2*pair`` (bits [31:0]) and ``2*pair + 1`` (bits [63:32]). The macro has
+no bit mask, so no word is ever shared between writers and no access is a read-modify-write.
+
+Five users share it on a fixed five-cycle rotation of its own, one access each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - turn
+     - user
+     - queue
+   * - 0
+     - fc ingress write
+     - the fc beat register (two words)
+   * - 1
+     - first-pass read
+     - three ``c1`` words ahead of lane 0
+   * - 2
+     - generator read
+     - two ``c1`` words for the pilot estimate
+   * - 3
+     - generator write
+     - up to four ``c2`` words
+   * - 4
+     - second-pass read
+     - three ``c2`` words ahead of lane 1
+
+Each user gets 0.8 words per frame. A minislot of N symbols needs 2/N words a frame per user, which is
+within that for N of three or more. The second-pass queue reads a ``c2`` word only after the
+generator has written it, which the sequencer knows from a count of refined words written in stream
+order. The generator's read pointer never passes the first pass's.
+
+Datapath
+--------
+
+Each multiplier is split into pipeline stages of at most a 16 x 8 partial product and its
+compression, because the flow does not retime. The arithmetic is exactly that of the interface
+specification.
+
+- Lane: three stages (partial products, sums, round and saturate), then the slicer in two.
+- Re-estimator: decode of the decision, the energy ``e`` and its reciprocal ``u`` by a pipelined
+  restoring division, the product with the conjugate decision, the product with ``u``, the shift,
+  and the accumulator. The average is formed when the subcarrier's last sample arrives.
+- Generator: pilot estimates are computed ahead into a small queue as soon as the ``c1`` words are
+  read. A three-subcarrier window forms the smoothed value of subcarrier ``j`` when subcarrier
+  ``j + 1`` arrives, or at once for the last one. Blend and the refine reciprocal follow, and the
+  refined coefficients are packed into pair words for the memory and quad beats for the rc output.
+- ``che_recip``: energy, leading-zero count, a 12-bit quotient by pipelined restoring division,
+  the product with the conjugate and the shift. Two instances serve the pilot and the refined
+  coefficient, one issue per cycle each.
+
+Budget from the re-estimator's input of the last sample of subcarrier ``2m + 2`` to the refined word
+of pair ``m`` at the generator's write queue: 50 cycles. With at most five cycles to wait for each of
+the write and the second-pass read turns, this meets the 32-frame lag with a few cycles spare.
+
+Configuration and counters
+--------------------------
+
+The register bank keeps the configuration on ``hclk``. A load sends the whole set across by a toggle
+request and its acknowledge, each through three flops on the receiving side. The core keeps two
+copies and a pointer to the current one, and counts the minislots in flight on each copy from the
+start of their first pass to their last refined coefficient. A load is written into the other copy
+when nothing uses it, and the pointer then moves. Every slot records the current copy at its
+first-pass start, and the re-estimator and generator select their values by that bit.
+
+The counters are in the core. A counter read toggles a request with a two-bit index, and the core
+returns a snapshot register by toggling its acknowledge.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk_core`` has a period of 941.18 ps and ``hclk`` 2.5 ns, asynchronous to each other. In mode
+  ``shift`` both run at 10 ns, each on its own chains.
+- Each reset enters through ``che_reset_sync``, two flops on its own clock, and is bypassed when
+  ``test_mode`` is high. Every flop has a synchronous reset or none, because the ASAP7 scan flops
+  have no asynchronous reset. The four stream handshake outputs are gated at their pins by
+  ``rst_core_n`` itself, so that a core that enters reset accepts and offers nothing in the two
+  cycles before its internal reset acts.
+- The crossing logic of each side is reset by its own reset and by the other side's reset, brought
+  over through a reset synchronizer of two flops. The request and acknowledge toggles take three
+  flops, one more than the reset, so a reset of one side always reaches the other side's crossing
+  before the toggle that it causes. A spurious request or acknowledge is never seen.
+- After a core reset no copy is valid. ``ms_ready`` and ``fc_ready`` stay low until the first load
+  has been made current.
+- The address phase of an AHB transfer is captured by flops that the register bank's reset does not
+  clear, so a transfer that starts while the bank's synchronizer still holds it in reset is held in
+  wait states and then completed.
+- Full scan covers every flop in 16 chains, 0 to 14 on ``clk_core`` and 15 on ``hclk``, balanced
+  within 10%. ``scan_en`` drives the test enable of every clock gate. ``test_mode`` bypasses the
+  reset synchronizers and holds the macros' chip enables low.
+- Clock gates are instantiated through ``che_clock_gate``: one for each lane, the re-estimator, the
+  generator, the slot table and each coefficient queue. Each gate is enabled while its domain is in
+  reset, so that a synchronous reset reaches the flops behind it.
+
+Interfaces and floorplan
+------------------------
+
+The floorplan, pin order and power grid are derived in the flow scripts under ``flow/`` and
+recorded with each run in ``runs/``.
