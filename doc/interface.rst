@@ -237,12 +237,12 @@ Re-estimator (per sample of the first pass)
   - decision energy ``e = a*a + b*b`` (2 to 7938)
   - ``z = clz13(e)``, the count of leading zeros of ``e`` as a 13-bit number, and
     ``u = floor(2**25 / (e * 2**z))``, the energy reciprocal (4097 to 8192)
-  - ``s = 24 - z - m`` (7 to 23), and the sample's estimate with four extra fraction bits is
+  - ``s = 24 - z - m`` (7 to 18 for the energies that occur), and the sample's estimate with four extra fraction bits is
     ``gI = sat(round(qI*u, s), 20)`` and ``gQ = sat(round(qQ*u, s), 20)``
 
   Over the samples of one subcarrier that are used, the sums ``AI``, ``AQ`` and the count ``n``
   are formed. When ``n > 0`` the average is ``hI = sat(round(AI * V[n], 20), 16)``, and ``hQ`` alike,
-  with ``V[n] = round(2**16 / n, 0)``, that is ``floor(2**16 / n + 1/2)``: 65536, 32768, 21845,
+  with ``V[n] = floor(2**16 / n + 1/2)``: 65536, 32768, 21845,
   16384, 13107, 10923, 9362, 8192, 7282, 6554, 5958, 5461, 5041, 4681, 4369, 4096 for ``n`` = 1 to 16.
 
 Reciprocal ``recip(z)`` of a complex code (used for the pilot estimate and for ``c2``)
@@ -384,14 +384,15 @@ wait (``hreadyout`` low) for the snapshot handshake with the core, which takes a
      - ``EXCLUDED``
      - RO
      - 0
-     - first-pass decisions left out by the threshold, modulo 2**32
+     - first-pass decisions left out by the threshold, modulo 2**32 (samples of the minislot only,
+       not the unused positions of its last row)
    * - 0x028
      - ``PILOT_KEPT``
      - RO
      - 0
      - subcarriers that kept the pilot estimate because no decision was used, modulo 2**32
 
-Unused bits read as zero and are ignored on writes. The counters live in the core, are cleared only
+``TAP0``, ``TAP1`` and ``BLEND`` are unsigned. Unused bits read as zero and are ignored on writes. The counters live in the core, are cleared only
 by the core reset and count for every channel, enabled or not.
 
 Configuration loads
