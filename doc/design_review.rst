@@ -141,3 +141,84 @@ Second reading
      - The address phase is captured by flops that the bank's reset does not clear, and
        ``hreadyout`` is held low until the bank is out of reset.
      - ``reset_host``: first-cycle access with ``hready`` from a second slave
+
+Review of the row pipeline
+--------------------------
+
+The row pipeline (N0) replaced the plan's fixed delay before each second pass, to answer R3 and S1.
+A minislot enters its first pass once all its beats are stored, first passes run back to back, and
+every row's second pass follows its first pass by exactly 32 frames. It was reviewed from the
+requirements and the new plan alone, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A first pass short of ``c1`` words held the whole 33-position pipeline. A one-row 1 x 4
+       minislot between a 16 x 16 and six 16 x 1 minislots then reached its second pass after 65
+       frames instead of 32, a latency of 270 cycles.
+     - high
+     - The pipeline is held only for output back-pressure. The first pass keeps a budget of one
+       coefficient word a frame and leaves a frame empty when a row would overspend it, so every
+       row keeps its 32-frame lag.
+     - ``mixed``: 16 x 16, 1 x 4, six 16 x 1 and two 16 x 2, dec timing of every row
+   * - N2
+     - The generator's queue of refined words was held at three entries by stopping new rows, but
+       words from the 12 frames of rows already read kept coming. A stream of 16 x 1 minislots
+       needed six to nine entries in a queue of four.
+     - high
+     - The generator no longer reads the coefficient memory. Four users get one access a frame each,
+       and the word budget bounds every user's rate, so the write queue of four only absorbs the
+       two words that a minislot's end can bring at once. An assertion guards it.
+     - ``rates``, ``mixed`` and ``orders`` with the sequencer's assertions
+   * - N3
+     - The rc reservation took one entry per row, but the last row of a 5 x 3 completes two rc beats,
+       so a full buffer could take one beat too many. With fewer than six entries the pipeline could
+       deadlock, and with fewer than 16 a run of one-row minislots was held.
+     - medium
+     - A row reserves as many entries as rc beats it completes, and the rc buffer has 16 entries.
+     - ``backpressure`` and ``mixed``
+   * - N4
+     - One-symbol minislots ran at 0.4 samples per cycle and two-symbol ones at 0.8, below the
+       requirements' L/2.
+     - medium
+     - With the generator's read gone, two-symbol minislots run at full rate. One-symbol minislots
+       run at 0.5, stated in the specification as the single-port coefficient memory's limit.
+     - ``orders`` (sizes with one and two symbols)
+   * - N5
+     - The first-pass start was stated only for fc beats that arrive 24 cycles early, which no
+       minislot of fewer than seven rows can meet, so short minislots had no reference timing.
+     - low
+     - The specification gives the fc write frames and the start rule for any arrival.
+     - ``mixed`` and ``orders``
+   * - N6
+     - Stated ranges were loose: ``s`` is 7 to 18, ``u`` 4102 to 8192, and the worst dependency is
+       11 rows, not 12.
+     - low
+     - The documents were corrected.
+     - model tests
+   * - N7
+     - ``hreadyout`` stayed low for up to two ``hclk`` edges after ``hresetn`` fell during a wait
+       state, against the AHB rule that it is high in reset.
+     - low
+     - ``hreadyout`` is ORed and ``hresp`` ANDed with ``hresetn`` at the pins.
+     - ``reset_host``
+   * - N8
+     - After a metastable sample, a reset of one side and the toggle it causes can reach the other
+       side's crossing at the same edge.
+     - low
+     - Every flop that acts on a toggle takes the crossing reset as a synchronous reset, which wins
+       on a tie.
+     - ``reset_both``
+   * - N9
+     - The ``hclk`` domain has about 150 flops against more than 330 for each core chain, so 16
+       chains cannot be balanced within 10%.
+     - low
+     - Chains 0 to 14 are balanced within 10%, and chain 15 holds every ``hclk`` flop.
+     - scan check in CI

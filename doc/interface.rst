@@ -236,7 +236,7 @@ Re-estimator (per sample of the first pass)
   - ``qI = yI*a + yQ*b`` and ``qQ = yQ*a - yI*b`` (the sample times the conjugate decision)
   - decision energy ``e = a*a + b*b`` (2 to 7938)
   - ``z = clz13(e)``, the count of leading zeros of ``e`` as a 13-bit number, and
-    ``u = floor(2**25 / (e * 2**z))``, the energy reciprocal (4097 to 8192)
+    ``u = floor(2**25 / (e * 2**z))``, the energy reciprocal (4102 to 8192)
   - ``s = 24 - z - m`` (7 to 18 for the energies that occur), and the sample's estimate with four extra fraction bits is
     ``gI = sat(round(qI*u, s), 20)`` and ``gQ = sat(round(qQ*u, s), 20)``
 
@@ -281,17 +281,31 @@ reset. ``ms_ready`` is high in at most one cycle of each frame, the last, so ms 
 at most once every four cycles, which is the full rate. One row of four samples moves through each
 of the first pass, the re-estimate and the second pass in every frame.
 
-The first pass of a minislot starts at a frame boundary, once all of its ms beats and fc beats are
-in, and never before the first pass of the previous minislot has ended. When its last ms beat is
-accepted in the last cycle of frame ``f`` and every fc beat of it was accepted at least 24 cycles
-earlier, its first pass starts with frame ``f + 2``, five cycles after that beat, unless the
-previous minislot's first pass is still running. The second pass of every row follows its first
-pass by exactly 32 frames. The dec beat of a row is offered (``dec_valid`` high) in the 17th cycle
-of its second-pass frame, which is 144 cycles after the row's first-pass frame began. The rows of a
-minislot follow one another at one row per frame.
+An fc beat is written into the coefficient memory as two words, one in each of the next two frames
+(one word if the beat carries only subcarriers of one pair). ``fc_ready`` is high only while the fc
+beat register is empty and the first ms beat of the minislot that the next fc beat belongs to has
+been accepted. So fc beats are accepted at most once every eight cycles.
 
-These rules hold exactly for every minislot of three or more symbols while ``dec_ready`` and
-``rc_ready`` are high. From them follow the two figures the testbench measures.
+A minislot is complete at the end of the frame in which the later of its last ms beat and its last
+fc word is written. An ms beat accepted in the last cycle of frame ``f`` is written in frame
+``f + 1``. An fc beat accepted in frame ``g`` has its words written in frames ``g + 1`` and
+``g + 2``. The first pass of a minislot starts at the first frame boundary after it is complete, and
+never before the first pass of the previous minislot has ended. The second pass of every row follows
+its first pass by exactly 32 frames. The dec beat of a row is offered (``dec_valid`` high) in the
+17th cycle of its second-pass frame, which is 144 cycles after the row's first-pass frame began.
+The rows of a minislot follow one another at one row per frame, except where the coefficient word
+budget below makes the first pass leave a frame empty.
+
+The coefficient memory serves each of its users once a frame, so the first pass keeps a budget of
+coefficient words. At each frame boundary the budget grows by one, to at most two, and the row that
+would start in that frame is taken only if the budget covers its cost, which is then spent. Otherwise
+the frame passes with no first-pass row. The cost of a row is the number of pairs of subcarriers
+(subcarriers ``2k`` and ``2k + 1``) whose first sample lies in that row. It is at most one for a
+minislot of two or more symbols, so such a minislot never waits, and it is two for a full row of a
+one-symbol minislot. The budget is two after reset.
+
+These rules hold exactly for every mix of minislots while ``dec_ready`` and ``rc_ready`` are high.
+From them follow the two figures the testbench measures.
 
 .. list-table::
    :header-rows: 1
@@ -315,12 +329,11 @@ their first pass.
 
 Rates below the full rate:
 
-- Minislots of one and two symbols are limited by the single-port coefficient memory. A pair of
-  subcarriers takes five accesses, and one access is offered to each user every five cycles. A
-  two-symbol minislot runs at about 0.8 samples per cycle and a one-symbol minislot at about 0.4.
-  Their dec timing is then set by these stalls and is not exact.
-- The block holds 16 minislots from their first ms beat to the end of their second pass. Very short
-  minislots (one or two rows) therefore run at about 16 minislots per 35 frames.
+- A one-symbol minislot runs at 0.5 samples per cycle, because of the word budget, and its fc beats
+  are limited alike. Every row still reaches its second pass exactly 32 frames after its first.
+- The block holds 16 minislots from their first ms beat to the end of their second pass, which for
+  a minislot of ``R`` rows is about ``2R + 33`` frames. A stream of one-row minislots therefore runs
+  at 16 minislots per 35 frames.
 - ``dec_ready`` low holds the whole row pipeline once the dec output buffer has no room for the rows
   already in the second pass, and ``rc_ready`` low holds it once the rc output buffer has no room
   for the beats that rows in flight can complete. No beat is ever dropped. While the pipeline is

@@ -83,7 +83,7 @@ held frame performs none of the three reads. The first pass of the next minislot
 frame after the last row of the previous one, so every pass runs back to back for any mix of sizes.
 Because the second pass trails the first by a fixed 32 frames, there is no per-minislot delay to
 compute. The lag covers the worst dependency, which is a full-size minislot: the refined coefficient
-word of subcarriers 2m and 2m+1 needs the average of subcarrier 2m+2, whose last sample lies up to 12
+word of subcarriers 2m and 2m+1 needs the average of subcarrier 2m+2, whose last sample lies up to 11
 rows after the first sample of subcarrier 2m.
 
 The decisions of the first pass are written into the decision memory at address
@@ -91,18 +91,29 @@ The decisions of the first pass are written into the decision memory at address
 fit in four frames, and consecutive slots differ in their two low bits, so no entry is overwritten
 before it is read.
 
-The pipeline is held for a frame when any of these is true:
+The first pass takes a row only when the coefficient words that the row starts are within its
+budget. Every user of the coefficient memory handles the same words in the same order, one access a
+frame, so the budget gains one word each frame, holds at most two, and a row spends one word for each
+pair of subcarriers whose first sample it holds. A row of two or more symbols starts at most one pair,
+so the budget never runs out for them. A row of a one-symbol minislot starts two pairs, and the first
+pass then leaves an empty frame (a bubble token) before it when the budget is short. A bubble still
+shifts through the pipeline, so the 32-frame lag of every row is kept.
 
-- the first-pass lane lacks a ``c1`` word the next row needs, or the second-pass lane lacks a ``c2``
-  word its next row needs
-- the next second-pass row would find no free entry in the dec output buffer (entries are reserved
-  at the second-pass read)
-- the next first-pass row completes an rc beat and no rc output buffer entry is free (entries are
-  reserved at the first-pass read, because the rc beat is formed much later)
-- the generator's queue of refined words waiting for the coefficient memory holds three or more
+The whole pipeline is held for a frame, with no shift and none of the three reads, only for output
+back-pressure:
 
-For minislots of three or more symbols with both outputs ready, none of these ever happens. This is
-checked by an assertion in the sequencer and by the exact dec timing in the testbench.
+- the next second-pass row would find no free entry in the dec output buffer (one entry is
+  reserved at each second-pass read, DEC_DEPTH = 6)
+- the next first-pass row completes rc beats and fewer entries are free in the rc output buffer
+  (entries are reserved at the first-pass read, because an rc beat is formed much later,
+  RC_DEPTH = 16). A row completes rc beat ``b`` when it holds the last sample of subcarrier
+  ``4b + 4``, or the minislot's last sample, since the refined coefficient of subcarrier ``4b + 3``
+  needs its neighbour. The last row of a minislot can complete two beats.
+
+Nothing else holds the pipeline. A second-pass row that finds a ``c2`` word missing, or a generator
+write queue that overflows, is a design error and is caught by assertions in the sequencer. With
+both outputs ready the pipeline is never held, so the dec timing is exact for every mix of minislots
+of two or more symbols.
 
 Coefficient memory
 ------------------
@@ -112,12 +123,12 @@ words. Its address is ``{slot, kind, pair}``, where kind 0 is ``c1`` and 1 is ``
 the coefficients of subcarriers ``2*pair`` (bits [31:0]) and ``2*pair + 1`` (bits [63:32]). The macro has
 no bit mask, so no word is ever shared between writers and no access is a read-modify-write.
 
-Five users share it on a fixed five-cycle rotation of its own, one access each:
+Four users share it, one access each frame, in the phase shown:
 
 .. list-table::
    :header-rows: 1
 
-   * - turn
+   * - phase
      - user
      - queue
    * - 0
@@ -125,21 +136,19 @@ Five users share it on a fixed five-cycle rotation of its own, one access each:
      - the fc beat register (two words)
    * - 1
      - first-pass read
-     - three ``c1`` words ahead of lane 0
+     - two ``c1`` words ahead of lane 0
    * - 2
-     - generator read
-     - two ``c1`` words for the pilot estimate
-   * - 3
      - generator write
      - up to four ``c2`` words
-   * - 4
+   * - 3
      - second-pass read
-     - three ``c2`` words ahead of lane 1
+     - two ``c2`` words ahead of lane 1
 
-Each user gets 0.8 words per frame. A minislot of N symbols needs 2/N words a frame per user, which is
-within that for N of three or more. The second-pass queue reads a ``c2`` word only after the
-generator has written it, which the sequencer knows from a count of refined words written in stream
-order. The generator's read pointer never passes the first pass's.
+The generator does not read the memory. Each ``c1`` word that lane 0 has finished with is passed into
+a queue of twelve words, from which the generator takes the first-pass coefficient of each subcarrier
+for its pilot estimate. The words that lane 0 finishes lie at most about ten frames ahead of the
+estimates that use them. The second-pass queue reads a ``c2`` word only after the generator has
+written it, which the sequencer knows from a count of refined words written in stream order.
 
 Datapath
 --------
@@ -161,8 +170,8 @@ specification.
   coefficient, one issue per cycle each.
 
 Budget from the re-estimator's input of the last sample of subcarrier ``2m + 2`` to the refined word
-of pair ``m`` at the generator's write queue: 50 cycles. With at most five cycles to wait for each of
-the write and the second-pass read turns, this meets the 32-frame lag with a few cycles spare.
+of pair ``m`` at the generator's write queue: 50 cycles. With at most four cycles to wait for each of
+the write and the second-pass read phases, this meets the 32-frame lag with about ten cycles spare.
 
 Configuration and counters
 --------------------------
@@ -189,15 +198,19 @@ Clocks, resets and test
   cycles before its internal reset acts.
 - The crossing logic of each side is reset by its own reset and by the other side's reset, brought
   over through a reset synchronizer of two flops. The request and acknowledge toggles take three
-  flops, one more than the reset, so a reset of one side always reaches the other side's crossing
-  before the toggle that it causes. A spurious request or acknowledge is never seen.
+  flops and an edge-detect flop, one more than the reset, so a reset of one side reaches the other
+  side's crossing no later than the toggle that it causes. Every flop that acts on a toggle has that
+  crossing reset as a synchronous reset, which wins when both arrive at the same edge after a
+  metastable sample. A spurious request or acknowledge is never seen.
+- ``hreadyout`` is ORed and ``hresp`` ANDed with ``hresetn`` at the pins, like the four stream
+  handshakes with ``rst_core_n``, so that they read 1 and OKAY from the moment the reset falls.
 - After a core reset no copy is valid. ``ms_ready`` and ``fc_ready`` stay low until the first load
   has been made current.
 - The address phase of an AHB transfer is captured by flops that the register bank's reset does not
   clear, so a transfer that starts while the bank's synchronizer still holds it in reset is held in
   wait states and then completed.
-- Full scan covers every flop in 16 chains, 0 to 14 on ``clk_core`` and 15 on ``hclk``, balanced
-  within 10%. ``scan_en`` drives the test enable of every clock gate. ``test_mode`` bypasses the
+- Full scan covers every flop in 16 chains, 0 to 14 on ``clk_core`` and 15 on ``hclk``. Chains 0
+  to 14 are balanced within 10%. Chain 15 holds every ``hclk`` flop, about 150, and is shorter. ``scan_en`` drives the test enable of every clock gate. ``test_mode`` bypasses the
   reset synchronizers and holds the macros' chip enables low.
 - Clock gates are instantiated through ``che_clock_gate``: one for each lane, the re-estimator, the
   generator, the slot table and each coefficient queue. Each gate is enabled while its domain is in
