@@ -221,6 +221,9 @@ def orders(rng):
 def mixed(rng):
     sizes = [(16, 16), (16, 4), (16, 16), (1, 4), (16, 3), (16, 16), (8, 16), (3, 7), (16, 5),
              (16, 6), (2, 2), (16, 16)]
+
+    # One-symbol rows after a one-row minislot, which must not stretch its 32-frame lag
+    sizes += [(16, 16), (1, 4)] + [(16, 1)] * 6 + [(16, 2)] * 2
     return [{"order": rng.randint(1, 6), "size": size, "channel": rng.randrange(8),
              "kind": KINDS[rng.randrange(4)]} for size in sizes]
 
