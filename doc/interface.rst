@@ -491,7 +491,7 @@ Requests that meet
    * - ms ingress and the three passes on the received-sample memory
      - one access each per frame in fixed cycles, so no two meet
    * - counter read and core reset
-     - the read completes at once with 0 once the reset is seen on ``hclk``, at most 3 ``hclk``
+     - the read completes at once with 0 once the reset is seen on ``hclk``, at most 4 ``hclk``
        cycles after ``rst_core_n`` falls; a read in flight when the reset falls returns 0 or the value
 
 Test mode
