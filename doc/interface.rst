@@ -297,8 +297,9 @@ The rows of a minislot follow one another at one row per frame, except where the
 budget below makes the first pass leave a frame empty.
 
 The coefficient memory serves each of its users once a frame, so the first pass keeps a budget of
-coefficient words. At each frame boundary the budget grows by one, to at most two, and the row that
-would start in that frame is taken only if the budget covers its cost, which is then spent. Otherwise
+coefficient words. At each frame boundary where the row pipeline moves on (that is, outside a hold
+for output back-pressure), the budget grows by one, to at most two, and the row that would start
+in that frame is taken only if the budget covers its cost, which is then spent. Otherwise
 the frame passes with no first-pass row. The cost of a row is the number of pairs of subcarriers
 (subcarriers ``2k`` and ``2k + 1``) whose first sample lies in that row. It is at most one for a
 minislot of two or more symbols, so such a minislot never waits, and it is two for a full row of a

@@ -93,7 +93,7 @@ before it is read.
 
 The first pass takes a row only when the coefficient words that the row starts are within its
 budget. Every user of the coefficient memory handles the same words in the same order, one access a
-frame, so the budget gains one word each frame, holds at most two, and a row spends one word for each
+frame, so the budget gains one word in each frame that the pipeline moves on, holds at most two, and a row spends one word for each
 pair of subcarriers whose first sample it holds. A row of two or more symbols starts at most one pair,
 so the budget never runs out for them. A row of a one-symbol minislot starts two pairs, and the first
 pass then leaves an empty frame (a bubble token) before it when the budget is short. A bubble still
@@ -144,7 +144,7 @@ Four users share it, one access each frame, in the phase shown:
      - second-pass read
      - two ``c2`` words ahead of lane 1
 
-The generator does not read the memory. Each ``c1`` word that lane 0 has finished with is passed into
+The generator does not read the memory. Each ``c1`` word is passed, as soon as lane 0 takes it, into
 a queue of twelve words, from which the generator takes the first-pass coefficient of each subcarrier
 for its pilot estimate. The words that lane 0 finishes lie at most about ten frames ahead of the
 estimates that use them. The second-pass queue reads a ``c2`` word only after the generator has
