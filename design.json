@@ -37,6 +37,7 @@
     "files": ["tb/che_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
       "+test=workload", "+test=latency", "+test=orders", "+test=mixed", "+test=rates",

@@ -463,7 +463,10 @@ domain. Both clocks must run during either reset.
 
 While ``rst_core_n`` is low, ``ms_ready``, ``fc_ready``, ``dec_valid`` and ``rc_valid`` are 0 from
 the moment it falls, so no beat is accepted or offered by a core in reset. ``hreadyout`` is 1 and
-``hresp`` is OKAY while ``hresetn`` is low.
+``hresp`` is OKAY from the fourth ``hclk`` edge after ``hresetn`` falls until it rises, once the
+register bank's synchronized reset has acted. These two outputs come straight from flops, because a
+gate from ``hresetn`` would put an asynchronous input on a path whose AHB output budget (1.0 ns) is
+longer than the bound on asynchronous inputs (one ``clk_core`` period).
 
 An AHB transfer whose address phase falls in the first cycles after ``hresetn`` rises, while the
 register bank's internal reset is still held by its synchronizer, is not lost. Its address phase

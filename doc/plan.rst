@@ -202,8 +202,6 @@ Clocks, resets and test
   side's crossing no later than the toggle that it causes. Every flop that acts on a toggle has that
   crossing reset as a synchronous reset, which wins when both arrive at the same edge after a
   metastable sample. A spurious request or acknowledge is never seen.
-- ``hreadyout`` is ORed and ``hresp`` ANDed with ``hresetn`` at the pins, like the four stream
-  handshakes with ``rst_core_n``, so that they read 1 and OKAY from the moment the reset falls.
 - After a core reset no copy is valid. ``ms_ready`` and ``fc_ready`` stay low until the first load
   has been made current.
 - The address phase of an AHB transfer is captured by flops that the register bank's reset does not

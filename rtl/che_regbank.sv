@@ -2,7 +2,6 @@
 module che_regbank (
   input  logic        hclk,
   input  logic        host_rst_n,        // from the hclk reset synchronizer
-  input  logic        hresetn,           // pin, forces the response while it is low
 
   // AHB-LITE
   input  logic        hsel,
@@ -236,7 +235,7 @@ module che_regbank (
 
   // OUTPUTS
   assign hrdata = rdata_q;
-  assign hreadyout = ready_q | ~hresetn;
-  assign hresp = resp_q & hresetn;
+  assign hreadyout = ready_q;
+  assign hresp = resp_q;
 
 endmodule

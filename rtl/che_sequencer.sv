@@ -1116,8 +1116,11 @@ module che_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (first_decision_valid) begin
-      decision_write_data[16*first_decision_position +: 16] <= first_decision[39:24];
+    // Constant part-selects: Yosys' wreduce mangled the indexed write of this register.
+    for (int position = 0; position < 4; position++) begin
+      if (first_decision_valid && first_decision_position == 2'(position)) begin
+        decision_write_data[16*position +: 16] <= first_decision[39:24];
+      end
     end
     if (first_decision_complete) begin
       decision_address <= first_decision_tag[FIRST_TAG_WIDTH-1:6];
@@ -1262,8 +1265,10 @@ module che_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (second_decision_valid) begin
-      dec_beat[40*second_decision_position +: 40] <= second_decision_present ? second_decision : 40'd0;
+    for (int position = 0; position < 4; position++) begin
+      if (second_decision_valid && second_decision_position == 2'(position)) begin
+        dec_beat[40*position +: 40] <= second_decision_present ? second_decision : 40'd0;
+      end
     end
   end
 

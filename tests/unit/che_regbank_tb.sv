@@ -57,7 +57,6 @@ module che_regbank_tb;
   che_regbank u_regbank (
     .hclk            (hclk),
     .host_rst_n      (host_rst_n),
-    .hresetn         (hresetn),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -195,10 +194,13 @@ module che_regbank_tb;
     return next_index < entries && field(next_index, 0) != RESET && field(next_index, 0) != END;
   endfunction
 
+  int reset_edges = 0;
+
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    reset_edges <= hresetn ? 0 : reset_edges + 1;
+    if (!hresetn && reset_edges >= 4) begin
       if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-        fail(next_index, "response not OKAY while hresetn is low");
+        fail(next_index, "response not OKAY within four edges after hresetn fell");
       end
     end
 

@@ -1,0 +1,90 @@
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_VARIANT ?= base
+PYTHON ?= python3
+OPENROAD ?= openroad
+# The picture needs the Python that has the klayout module.
+PYTHON_EXE ?= $(PYTHON)
+
+PROJECT_DIR := $(CURDIR)
+WORK_HOME := $(PROJECT_DIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT)
+PLACED := $(RESULTS)/3_3_place_gp.odb
+
+RTL_FILES ?= $(shell $(PYTHON) flow/design_files.py design.json)
+
+# The platform overwrites DONT_USE_CELLS from the design's configuration, so it is set here.
+# DFFHQx4 has no scan twin, and the flops stay LVT, so timing repair may not swap them to RVT or SLVT.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: setup synth floorplan place check-place check-floorplan check-no-256x128 cell-count power-sources early picture test clean
+
+# SET-UP
+setup: $(WORK_HOME)/memories.mk
+
+$(WORK_HOME)/memories.mk: flow/memories.py
+	$(PYTHON) flow/memories.py $(FLOW_HOME) $@
+
+# FLOW
+synth: setup
+	$(ORFS) synth
+
+floorplan: setup
+	$(ORFS) floorplan
+
+# Through global placement, then the checks that the placed database must pass before routing.
+place: setup
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-place check-no-256x128
+
+# CHECKS
+check-place:
+	for sdc in che che_func che_shift; do \
+	  CHE_ODB=$(PLACED) CHE_SDC=constraints/$$sdc.sdc CHE_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")" \
+	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/check_place.tcl || exit 1; \
+	done
+
+check-floorplan:
+	CHE_ODB=$(PLACED) CHE_CONFIG="$$($(ORFS) print-MAX_ROUTING_LAYER print-CHE_UTILIZATION print-CHE_MACRO_CHANNEL print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y)" \
+	  $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
+
+check-no-256x128:
+	scripts/check_no_256x128 build
+
+cell-count: setup
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	  $(WORK_HOME)/results/asap7/che/units/1_2_yosys.v
+	$(PYTHON) flow/cell_count.py $(WORK_HOME)/reports/asap7/che/units/synth_stat.txt
+
+power-sources:
+	CHE_ODB=$(PLACED) $(OPENROAD) -no_init -exit -threads 1 flow/power_sources.tcl
+
+early:
+	signoff run signoff/che.toml --early $(PLACED)
+
+picture:
+	CHE_ODB=$(PLACED) CHE_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_3_place_gp.def runs/che_placed.png \
+	  $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n "s/^[A-Z_]*: //p")
+
+# Each project check must fail on its own bad case.
+test:
+	! scripts/check_no_256x128 tests/cases/withdrawn_macro
+	scripts/check_no_256x128 tests/cases/released_macros
+	mkdir -p $(WORK_HOME)/tests
+	CHE_ODB=$(PLACED) CHE_SPOILED=$(WORK_HOME)/tests/floorplan_bad.odb \
+	  $(OPENROAD) -no_init -exit -threads 1 tests/cases/floorplan_bad/spoil.tcl
+	! CHE_ODB=$(WORK_HOME)/tests/floorplan_bad.odb CHE_CONFIG="$$(cat tests/cases/floorplan_bad/config.txt)" \
+	  $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
+	! CHE_ODB=$(PLACED) CHE_SDC=tests/cases/sdc_unmatched/che.sdc \
+	  CHE_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")" \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/check_place.tcl
+
+clean:
+	rm -rf $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT) \
+	  $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/che/$(FLOW_VARIANT)

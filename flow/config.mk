@@ -1,0 +1,57 @@
+# DESIGN
+export DESIGN_NAME = che
+export PLATFORM = asap7
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/che.sdc
+
+include $(WORK_HOME)/memories.mk
+export ADDITIONAL_LEFS = $(filter %/fakeram_256x64.lef,$(MEMORY_LEFS))
+export ADDITIONAL_LIBS = $(filter %/fakeram_256x64.lib,$(MEMORY_LIBS))
+
+# CORNERS
+# Synthesis maps at the slow corner. Later stages see the slow and the fast corner, each with the
+# macro's typical view.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The first threshold voltage named gives the flops and the clock tree.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941.18
+# The re-estimator's reciprocal table (1024 x 16) is a constant, which synthesis maps to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export CHE_PIN_ORDER = $(PROJECT_DIR)/flow/che.pins
+export CHE_UTILIZATION = 0.52
+export CHE_MACRO_CHANNEL = 8.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+# Buffers for macro pins near the south edge land on the macros, up to 45 um from the nearest free
+# row above them, so legalization may move cells 200 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/release_channels.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

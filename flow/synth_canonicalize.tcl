@@ -1,0 +1,34 @@
+# SYNCHRONIZERS
+# The scan stitch keeps each synchronizer's stages together. Their instance paths are written here,
+# while the hierarchy still shows which instances are che_sync and che_reset_sync.
+proc selected {pattern} {
+  return [split [string trim [tee -q -s result.string select -list $pattern]] "\n"]
+}
+
+proc instance_paths {module} {
+  if {$module eq $::env(DESIGN_NAME)} {
+    return [list ""]
+  }
+  set paths {}
+  foreach entry [selected "t:$module"] {
+    set slash [string first / $entry]
+    set parent [string range $entry 0 [expr {$slash - 1}]]
+    set cell [string range $entry [expr {$slash + 1}] end]
+    foreach prefix [instance_paths $parent] {
+      lappend paths [expr {$prefix eq "" ? $cell : "$prefix.$cell"}]
+    }
+  }
+  return $paths
+}
+
+set stream [open $::env(RESULTS_DIR)/synchronizers.txt w]
+set count 0
+foreach module [split [string trim [tee -q -s result.string select -list-mod che_sync* che_reset_sync*]] "\n"] {
+  if {$module eq ""} continue
+  foreach path [instance_paths $module] {
+    puts $stream $path
+    incr count
+  }
+}
+close $stream
+puts "synchronizers: $count instances of che_sync and che_reset_sync"

@@ -1,0 +1,2 @@
+read_db $::env(CHE_ODB)
+write_def $::env(CHE_DEF)

@@ -1,0 +1,8 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+01_first_synthesis,1_synth,,,,,,13450,108535
+02_power_grid_m1_m8_m9,2_4_floorplan_pdn failed,,,,,,,
+03_first_placement,3_3_place_gp,-0.223,-108.8,-0.009,,,16063,126052
+04_synthesis_script_speed,3_3_place_gp,-0.201,-64.6,-0.005,0,,14568,108599
+04_synthesis_script_area,3_3_place_gp,-0.204,-108.0,0.002,,,13713,101228
+05_legalization,3_3_place_gp,-0.201,-87.8,-0.011,,,14563,108612
+05_legalization,3_5_place_dp,-0.202,-92.5,-0.006,,,14577,108688
