@@ -163,7 +163,9 @@ module che_sequencer #(
 
   // MINISLOT INGRESS
   // A beat is taken in phase 3 and written in phase 0. Its descriptor fields and row count go into
-  // the table in phase 0, so the minislot counts as complete from phase 1 on.
+  // the table in phase 0, so the minislot counts as complete from phase 1 on. The beat and its
+  // position are captured whenever ms_ready is high, and ms_valid only sets beat_pending and the
+  // memory enables, because its input budget leaves no time for a wide load enable.
   logic        ms_accept;
   logic [4:0]  ms_count;                   // minislots whose beats are all in
   logic        ms_active;                  // beats of minislot ms_count are arriving
@@ -230,7 +232,7 @@ module che_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (ms_accept) begin
+    if (ms_ready) begin
       beat_first <= !ms_active;
       beat_row   <= ms_active ? ms_row : 6'd0;
       if (!ms_active) begin
@@ -247,72 +249,116 @@ module che_sequencer #(
   // An fc beat taken in frame g is written as two words in phase 0 of frames g + 1 and g + 2, one
   // word if the beat holds only one pair. Each word moves to the write register at the end of
   // phase 3, straight from the port when the beat arrives in that cycle.
+  // fc_data is captured in every cycle in which fc_ready is high, and fc_valid only reaches
+  // fc_taken, fc_ready and the two coefficient enables, because its input budget leaves no time
+  // for a wide load enable. The counters take a beat in the cycle after fc_taken, and the
+  // *_current values below already count it.
   logic         fc_accept;
+  logic         fc_taken;                  // a beat was taken in the last cycle
+  logic         fc_dispatched;             // taken in phase 3, its first word already sent
   logic [127:0] fc_beat;
   logic [1:0]   fc_words;                  // words of fc_beat still to be written
   logic         fc_upper;
   logic [4:0]   fc_minislot;               // minislot whose words are being written
   logic [2:0]   fc_pair;
+  logic [7:0]   fc_written;                // words written, in stream order
   logic [3:0]   fc_subcarriers_minus1;
   logic [2:0]   fc_pairs_minus1;
-  logic [7:0]   fc_written;                // words written, in stream order
-  logic [1:0]   fc_words_taken;            // words in the register after this cycle's beat
-  logic         fc_write_now;
-  logic         fc_write_last;
+  logic         fc_last_pair;
+  logic [1:0]   fc_words_current;
+  logic         fc_upper_current;
+  logic [2:0]   fc_pair_current;
+  logic [4:0]   fc_minislot_current;
+  logic [7:0]   fc_written_current;
+  logic         fc_write_now;              // a word of fc_beat goes to the write register
+  logic         fc_port_word;              // a beat taken now sends its first word
+  logic         fc_word_write;
   logic [63:0]  fc_word;
   logic [1:0]   fc_words_next;
   logic [4:0]   fc_minislot_next;
   logic [4:0]   fc_lead;                   // minislots that ms is ahead of fc
+  logic [4:0]   fc_lead_after_last;        // the same once the present minislot is done
+  logic         fc_open;
+  logic         fc_open_after_last;
 
   assign fc_accept             = fc_valid && fc_ready;
+  assign fc_dispatched         = fc_taken && (phase == 2'd0);
   assign fc_subcarriers_minus1 = table_subcarriers[fc_minislot[3:0]];
   assign fc_pairs_minus1       = fc_subcarriers_minus1[3:1];
-  assign fc_words_taken        = fc_accept ? ((fc_pair == fc_pairs_minus1) ? 2'd1 : 2'd2) : fc_words;
-  assign fc_write_now          = (phase == 2'd3) && (fc_words_taken != 2'd0);
-  assign fc_write_last         = (fc_pair == fc_pairs_minus1);
-  assign fc_word               = fc_accept ? fc_data[63:0] : (fc_upper ? fc_beat[127:64] : fc_beat[63:0]);
-  assign fc_lead               = ms_count - fc_minislot_next;
+  assign fc_last_pair          = (fc_pair == fc_pairs_minus1);
 
   always_comb begin
-    fc_words_next    = fc_words_taken;
-    fc_minislot_next = fc_minislot;
+    fc_words_current    = fc_words;
+    fc_upper_current    = fc_upper;
+    fc_pair_current     = fc_pair;
+    fc_minislot_current = fc_minislot;
+    fc_written_current  = fc_written;
+    if (fc_taken) begin
+      fc_words_current = fc_last_pair ? 2'd1 : 2'd2;
+      fc_upper_current = 1'b0;
+    end
+    if (fc_dispatched) begin
+      fc_words_current    = fc_last_pair ? 2'd0 : 2'd1;
+      fc_upper_current    = 1'b1;
+      fc_pair_current     = fc_last_pair ? 3'd0 : fc_pair + 3'd1;
+      fc_minislot_current = fc_last_pair ? fc_minislot + 5'd1 : fc_minislot;
+      fc_written_current  = fc_written + 8'd1;
+    end
+  end
+
+  // Words are sent only in phase 3, where the counters are never behind, so fc_pair and
+  // fc_last_pair serve there.
+  assign fc_write_now  = (phase == 2'd3) && (fc_words_current != 2'd0);
+  assign fc_port_word  = (phase == 2'd3) && fc_ready;
+  assign fc_word_write = fc_write_now || (fc_port_word && fc_valid);
+  assign fc_word       = fc_ready ? fc_data[63:0] : (fc_upper_current ? fc_beat[127:64] : fc_beat[63:0]);
+
+  always_comb begin
+    fc_words_next    = fc_words_current;
+    fc_minislot_next = fc_minislot_current;
     if (fc_write_now) begin
-      if (fc_write_last) begin
+      if (fc_last_pair) begin
         fc_words_next    = 2'd0;
         fc_minislot_next = fc_minislot + 5'd1;
       end else begin
-        fc_words_next = fc_words_taken - 2'd1;
+        fc_words_next = fc_words_current - 2'd1;
       end
     end
   end
 
+  // The minislot counters only move forward, so their present values are safe here. All 16
+  // slots can hold complete minislots that still wait for fc, so a lead of 16 is allowed. A beat
+  // of one pair taken in phase 3 leaves the register empty, so fc_ready can stay high.
+  assign fc_lead            = ms_count - fc_minislot_next;
+  assign fc_lead_after_last = ms_count - (fc_minislot + 5'd1);
+  assign fc_open            = cfg_ready && (fc_words_next == 2'd0)
+                           && ((fc_lead != 5'd0 && fc_lead <= 5'd16) || (fc_lead == 5'd0 && ms_active));
+  assign fc_open_after_last = cfg_ready && (phase == 2'd3) && fc_last_pair
+                           && ((fc_lead_after_last != 5'd0 && fc_lead_after_last <= 5'd16)
+                               || (fc_lead_after_last == 5'd0 && ms_active));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fc_ready    <= 1'b0;
+      fc_taken    <= 1'b0;
       fc_words    <= '0;
       fc_upper    <= 1'b0;
       fc_minislot <= '0;
       fc_pair     <= '0;
       fc_written  <= '0;
     end else begin
-      // The minislot counters only move forward, so their present values are safe here. All 16
-      // slots can hold complete minislots that still wait for fc, so a lead of 16 is allowed.
-      fc_ready    <= cfg_ready && (fc_words_next == 2'd0)
-                  && ((fc_lead != 5'd0 && fc_lead <= 5'd16) || (fc_lead == 5'd0 && ms_active));
+      fc_ready    <= fc_accept ? fc_open_after_last : fc_open;
+      fc_taken    <= fc_accept;
       fc_words    <= fc_words_next;
       fc_minislot <= fc_minislot_next;
-      if (fc_write_now) begin
-        fc_upper   <= 1'b1;
-        fc_pair    <= fc_write_last ? 3'd0 : fc_pair + 3'd1;
-        fc_written <= fc_written + 8'd1;
-      end else if (fc_accept) begin
-        fc_upper <= 1'b0;
-      end
+      fc_upper    <= fc_write_now || fc_upper_current;
+      fc_pair     <= fc_write_now ? (fc_last_pair ? 3'd0 : fc_pair + 3'd1) : fc_pair_current;
+      fc_written  <= fc_written_current + 8'(fc_write_now);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fc_accept) begin
+    if (fc_ready) begin
       fc_beat <= fc_data;
     end
   end
@@ -591,13 +637,15 @@ module che_sequencer #(
   // RECEIVED-SAMPLE MEMORY ACCESS
   // Phase 0 writes the beat taken in phase 3; phases 1, 2 and 3 read for the first pass, the
   // re-estimate and the second pass. The registers below drive the macro pins for that cycle.
-  logic first_read;
-  logic reestimate_read;
-  logic second_read;
+  logic       first_read;
+  logic       reestimate_read;
+  logic       second_read;
+  logic [1:0] ms_bank;
 
   assign first_read      = claim && token[0];
   assign reestimate_read = (phase == 2'd1) && !frame_held && token[4];
   assign second_read     = (phase == 2'd2) && !frame_held && token[32];
+  assign ms_bank         = ms_active ? ms_row[1:0] : 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -620,9 +668,13 @@ module che_sequencer #(
         sample_bank_enable[second_row_index[1:0]] <= 1'b1;
         sample_read_target                        <= 3'b100;
       end
+      for (int bank = 0; bank < 4; bank++) begin
+        if (ms_accept && ms_bank == 2'(bank)) begin
+          sample_bank_enable[bank] <= 1'b1;
+        end
+      end
       if (ms_accept) begin
-        sample_bank_enable[ms_active ? ms_row[1:0] : 2'd0] <= 1'b1;
-        sample_write_enable                                 <= 1'b1;
+        sample_write_enable <= 1'b1;
       end
     end
   end
@@ -637,7 +689,7 @@ module che_sequencer #(
     if (second_read) begin
       sample_address <= {second_minislot[3:0], second_row_index[5:2]};
     end
-    if (ms_accept) begin
+    if (ms_ready) begin
       sample_address    <= {ms_count[3:0], ms_active ? ms_row[5:2] : 4'd0};
       sample_write_data <= ms_data;
     end
@@ -700,7 +752,7 @@ module che_sequencer #(
 
   assign first_pops    = (claim && token[0]) ? first_words : 2'd0;
   assign second_pops   = (!frame_held && token[32]) ? second_words : 2'd0;
-  assign first_fetch   = (phase == 2'd0) && (first_fetched != fc_written)
+  assign first_fetch   = (phase == 2'd0) && (first_fetched != fc_written_current)
                       && ({1'b0, first_count} < {1'b0, first_pops} + 3'd2);
   assign refined_write = (phase == 2'd1) && (refined_count != '0);
   assign second_fetch  = (phase == 2'd2) && (second_fetched != refined_written)
@@ -717,8 +769,8 @@ module che_sequencer #(
       first_loading     <= 1'b0;
       second_loading    <= 1'b0;
     end else begin
-      coef_enable       <= fc_write_now || first_fetch || refined_write || second_fetch;
-      coef_write_enable <= fc_write_now || refined_write;
+      coef_enable       <= fc_word_write || first_fetch || refined_write || second_fetch;
+      coef_write_enable <= fc_word_write || refined_write;
       if (phase == 2'd0) begin
         first_in_flight <= first_fetch;
       end
@@ -739,7 +791,7 @@ module che_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (fc_write_now) begin
+    if (fc_write_now || fc_port_word) begin
       coef_address    <= {fc_minislot[3:0], 1'b0, fc_pair};
       coef_write_data <= fc_word;
     end

@@ -53,6 +53,7 @@ module che_egress_tb;
   int           beats_out [2];
   int           full_cycles [2];
   int           full_swaps [2];
+  bit           popped [2];
   int           failures = 0;
   string        overflow;
 
@@ -108,16 +109,18 @@ module che_egress_tb;
       if (rc_pop !== leaves[1]) fail("rc_pop differs from rc_valid and rc_ready");
     end
 
-    // The producer spends a credit per beat and gets it back the cycle after a pop. With
+    // The producer spends a credit per beat and gets it back in the cycle after a pop. With
     // +overflow it ignores its credits, and the overflow assertion must stop the run.
     for (int s = 0; s < 2; s++) begin
+      if (popped[s]) credits[s] = credits[s] + 1;
+
       beat[s] = random_beat();
       if (s == 1) beat[s][159:128] = '0;
       write[s] = ($urandom_range(99) < write_percent[s]) && credits[s] > 0;
       if (overflow == (s == 0 ? "dec" : "rc")) write[s] = 1'b1;
 
-      // a write in the cycle in which a full buffer pops
-      if (credits[s] == 0 && leaves[s] && $urandom_range(1) == 1) begin
+      // a write in the cycle after a full buffer popped
+      if (credits[s] == 1 && popped[s] && $urandom_range(1) == 1) begin
         write[s] = 1'b1;
         full_swaps[s] = full_swaps[s] + 1;
       end
@@ -135,12 +138,12 @@ module che_egress_tb;
       if (leaves[s]) begin
         void'(expected[s].pop_front());
         beats_out[s] = beats_out[s] + 1;
-        credits[s] = credits[s] + 1;
       end
       if (write[s]) begin
         expected[s].push_back(beat[s]);
         credits[s] = credits[s] - 1;
       end
+      popped[s] = leaves[s];
     end
   endtask
 
@@ -148,6 +151,7 @@ module che_egress_tb;
     for (int s = 0; s < 2; s++) begin
       expected[s].delete();
       credits[s] = depth[s];
+      popped[s] = 1'b0;
     end
   endtask
 
@@ -226,13 +230,13 @@ module che_egress_tb;
 
     for (int s = 0; s < 2; s++) begin
       if (full_cycles[s] == 0 || full_swaps[s] == 0) begin
-        fail($sformatf("stream %0d never full (%0d) or never written while popping full (%0d)", s,
+        fail($sformatf("stream %0d never full (%0d) or never written just after popping full (%0d)", s,
                        full_cycles[s], full_swaps[s]));
       end
     end
 
     if (failures == 0) begin
-      $display("UNIT PASS che_egress: %0d dec and %0d rc beats in order, full for %0d and %0d cycles, %0d and %0d writes into a full buffer as it popped",
+      $display("UNIT PASS che_egress: %0d dec and %0d rc beats in order, full for %0d and %0d cycles, %0d and %0d writes just after a full buffer popped",
                beats_out[0], beats_out[1], full_cycles[0], full_cycles[1], full_swaps[0], full_swaps[1]);
     end else begin
       $fatal(1, "UNIT FAIL che_egress: %0d failures", failures);

@@ -19,6 +19,8 @@ unit-che_sequencer:
 	$(UNIT_SEQ_RUN) +test=random | tee $(UNIT_SEQ_DIR)/random.log | grep -q "UNIT PASS"
 	$(UNIT_SEQ_RUN) +test=random +backpressure=1 | tee $(UNIT_SEQ_DIR)/backpressure.log | grep -q "UNIT PASS"
 	$(UNIT_SEQ_RUN) +test=random +reset_at=1201 | tee $(UNIT_SEQ_DIR)/reset.log | grep -q "UNIT PASS"
+	$(UNIT_SEQ_RUN) +test=random +fc_gaps=60 | tee $(UNIT_SEQ_DIR)/fc_gaps.log | grep -q "UNIT PASS"
+	$(UNIT_SEQ_RUN) +test=narrow +fc_gaps=40 | tee $(UNIT_SEQ_DIR)/fc_gaps_narrow.log | grep -q "UNIT PASS"
 	! $(UNIT_SEQ_DIR)/obj/Vche_sequencer_tb +cases=$(UNIT_SEQ_DIR)/flipped +test=workload \
 	  > $(UNIT_SEQ_DIR)/flipped/run.log 2>&1 || ! grep -q "UNIT PASS" $(UNIT_SEQ_DIR)/flipped/run.log
 	grep -q "latency_cycles 149" $(UNIT_SEQ_DIR)/flipped/run.log

@@ -76,6 +76,7 @@ module che_sequencer_tb;
   int          minislots;
   int          backpressure;
   int          reset_at;
+  int          fc_gaps;
   string       cases;
   string       test;
 
@@ -95,6 +96,7 @@ module che_sequencer_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("backpressure=%d", backpressure)) backpressure = 0;
     if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("fc_gaps=%d", fc_gaps)) fc_gaps = 0;
     $readmemh({cases, "/figures.hex"}, figures);
     $readmemh({cases, "/", test, "/sizes.hex"}, sizes);
     $readmemh({cases, "/", test, "/samples.hex"}, samples);
@@ -140,6 +142,8 @@ module che_sequencer_tb;
   int fc_beat = 0;
   int last_ms_cycle [64];
   int last_fc_cycle [64];   // first cycle of the frame of the last fc beat
+  logic fc_gap = 1'b0;      // +fc_gaps=P drops fc_valid in P percent of the cycles
+  int fc_phase_taken [4] = '{0, 0, 0, 0};
 
   always_comb begin
     ms_valid = (ms_index < minislots);
@@ -150,7 +154,7 @@ module che_sequencer_tb;
       ms_desc = {16'hffff, 4'(symbols[ms_index] - 1), 4'(subcarriers[ms_index] - 1), 1'b1, 3'd4, 1'b1,
                  3'(ms_index % 8)};
     end
-    fc_valid = (fc_index < minislots);
+    fc_valid = (fc_index < minislots) && !fc_gap;
     fc_data = '0;
     if (fc_valid)
       for (int p = 0; p < 4; p++) fc_data[32*p +: 32] = coefs[coef_base[fc_index] + 4*fc_beat + p];
@@ -172,7 +176,9 @@ module che_sequencer_tb;
           ms_beat <= ms_beat + 1;
         end
       end
+      fc_gap <= ($urandom_range(0, 99) < fc_gaps);
       if (fc_valid && fc_ready) begin
+        fc_phase_taken[dut.u_sequencer.phase]++;
         if (fc_beat == beats_of(fc_index) - 1) begin
           last_fc_cycle[fc_index] = cycle - int'(dut.u_sequencer.phase);
           fc_beat <= 0;
@@ -387,6 +393,8 @@ module che_sequencer_tb;
 
     $display("%s: %0d minislots, %0d dec beats, %0d rc beats, %0d held frames, %0d errors",
              test, dec_ms, dec_count, rc_count, holds, errors);
+    $display("fc beats taken in phases 0 to 3: %0d %0d %0d %0d", fc_phase_taken[0], fc_phase_taken[1],
+             fc_phase_taken[2], fc_phase_taken[3]);
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL");
     $finish;
