@@ -20,9 +20,9 @@ module che_tb;
   logic         rc_ready = 1'b0;
   logic [127:0] rc_data;
 
-  logic        hsel = 1'b0;
+  logic        hsel;
   logic [11:0] haddr = '0;
-  logic [1:0]  htrans = 2'd0;
+  logic [1:0]  htrans;
   logic        hwrite = 1'b0;
   logic [2:0]  hsize = 3'd2;
   logic [31:0] hwdata = '0;
@@ -835,6 +835,16 @@ module che_tb;
     if (junk_fill) begin
       if (ms_beat > 0)
         nx_ms_desc = $urandom;
+      else begin
+        // reserved bits at random, and order codes 0 and 7 where they stand for QPSK and 4096-QAM
+        nx_ms_desc[3] = 1'($urandom);
+        nx_ms_desc[7] = 1'($urandom);
+        nx_ms_desc[31:16] = 16'($urandom);
+        if (slot_order[s] == 1 && $urandom_range(0, 1) == 1)
+          nx_ms_desc[6:4] = 3'd0;
+        if (slot_order[s] == 6 && $urandom_range(0, 1) == 1)
+          nx_ms_desc[6:4] = 3'd7;
+      end
       if (ms_beat == slot_rows[s] - 1) begin
         used = slot_subcarriers[s] * slot_symbols[s] - 4 * (slot_rows[s] - 1);
         for (int p = used; p < 4; p++)
@@ -970,6 +980,38 @@ module che_tb;
 
   assign hready = (dp_owner == CHE) ? hreadyout : (dp_owner == OTHER) ? other_readyout : 1'b1;
 
+  // The master is reset by hresetn as the slaves are, so it drives IDLE from the moment hresetn falls.
+  logic       master_hsel = 1'b0;
+  logic [1:0] master_htrans = 2'd0;
+
+  assign hsel = hresetn & master_hsel;
+  assign htrans = hresetn ? master_htrans : T_IDLE;
+
+  // Drop a transfer that the master loses to its reset.
+  function automatic void abandon_request(int id);
+    rq_in_reset[id] = 1'b1;
+    if (!rq_done[id]) begin
+      rq_done[id] = 1'b1;
+      rq_t_done[id] = $realtime;
+      rq_rdata[id] = 32'h0;
+      rq_error[id] = 1'b0;
+    end
+  endfunction
+
+  // A master in reset forgets the transfers in flight and those already due; transfers queued for a
+  // time after the fall are issued once hresetn is high again.
+  always @(negedge hresetn) begin
+    if (dp_id >= 0)
+      abandon_request(dp_id);
+    if (ap_id >= 0)
+      abandon_request(ap_id);
+    dp_id = -1;
+    ap_id = -1;
+    for (int id = rq_next; id < rq_total; id++)
+      if (rq_not_before[id] <= $realtime)
+        abandon_request(id);
+  end
+
   function automatic void complete_request(int id);
     rq_done[id] = 1'b1;
     rq_t_done[id] = $realtime;
@@ -998,14 +1040,21 @@ module che_tb;
       if (!host_power_up && host_low_since_fall >= 4 && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail($sformatf("hreadyout %b and hresp %b at the fourth edge or later with hresetn low",
                        hreadyout, hresp));
-      if (dp_id >= 0)
-        rq_in_reset[dp_id] = 1'b1;
+      if (htrans != T_IDLE || hsel)
+        fail("bench: the AHB master drives a transfer while hresetn is low");
     end else begin
       host_power_up = 1'b0;
       host_low_since_fall = 0;
     end
-    ready_now = hready;
-    if (dp_id >= 0) begin
+    ready_now = hready && hresetn;
+    while (rq_next < rq_total && rq_done[rq_next])
+      rq_next++;
+    if (!hresetn) begin
+      nx_dp_owner = 0;
+      nx_other_readyout = 1'b1;
+      nx_hsel = 1'b0;
+      nx_htrans = T_IDLE;
+    end else if (dp_id >= 0) begin
       if (ready_now)
         complete_request(dp_id);
       else begin
@@ -1034,8 +1083,6 @@ module che_tb;
         end
         if (rq_write[dp_id])
           nx_hwdata = rq_wdata[dp_id];
-        if (!hresetn)
-          rq_in_reset[dp_id] = 1'b1;
       end
       ap_id = -1;
       if (rq_next < rq_total && rq_not_before[rq_next] <= $realtime + 0.001) begin
@@ -1056,9 +1103,9 @@ module che_tb;
         nx_hsize = 3'd2;
       end
     end
-    hsel <= nx_hsel;
+    master_hsel <= nx_hsel;
     haddr <= nx_haddr;
-    htrans <= nx_htrans;
+    master_htrans <= nx_htrans;
     hwrite <= nx_hwrite;
     hsize <= nx_hsize;
     hwdata <= nx_hwdata;
@@ -1759,6 +1806,8 @@ module che_tb;
 
   task automatic run_threshold();
     int c;
+    int r;
+    int k;
     c = load_case("threshold");
     power_up();
     use_set(c, 0);
@@ -1776,6 +1825,28 @@ module che_tb;
     check_counters("threshold case, set 0 then set 1");
     if (excluded_lo == 0 || kept_lo == 0)
       fail("the threshold case leaves EXCLUDED or PILOT_KEPT at zero");
+
+    // enabled and disabled channels back to back
+    // Set 1 of the reset case enables channels 4 to 7 only and set 1 of the config case every other
+    // channel, so neighbouring minislots change between c2 = c1 and the refined coefficient.
+    r = load_case("reset");
+    k = load_case("config");
+    use_set(r, 1);
+    send_case(r);
+    send_case(r, 5);
+    wait_idle(30000);
+    use_set(k, 1);
+    send_case(k, 0, 6);
+    wait_idle(30000);
+    rc_mode = 1;
+    rc_low_pct = 50;
+    ms_gap_pct = 20;
+    use_set(r, 1);
+    send_case(r);
+    wait_idle(30000);
+    rc_mode = 0;
+    ms_gap_pct = 0;
+    check_counters("after the channel enable mix");
   endtask
 
   task automatic expect_error(int id, string what);
@@ -2064,23 +2135,28 @@ module che_tb;
     end
   endtask
 
-  // hresetn for the minimum time; the caller queues che transfers for the first cycle after release behind
-  // an other-slave transfer that gives hready.
-  int first_access_other = -1;
+  // hresetn for the minimum time. The master drives IDLE until the release, so the first transfer that the
+  // caller queues behind this one has its address phase in the first hclk cycle after the release. With
+  // other_waits above 0 an other-slave transfer goes first, and the che address phase waits on the bus
+  // behind it while the register bank's synchronizer still holds its reset.
+  int first_access = -1;
 
   task automatic host_reset_with_access(int other_waits, output real tf, output real tr);
     @(posedge hclk);
     tf = $realtime + 0.3 * hclk_ns;
     tr = tf + real'(HOST_RESET_MIN) * hclk_ns;
-    first_access_other = ahb_push(OTHER, T_NONSEQ, A_THRESH, 1'b1, 3'd2, 32'hF, other_waits, tr - 2.0 * hclk_ns + 0.01);
+    first_access = -1;
+    if (other_waits > 0)
+      first_access = ahb_push(OTHER, T_NONSEQ, A_THRESH, 1'b1, 3'd2, 32'hF, other_waits, tf + 0.01);
   endtask
 
-  // The che address phase follows the other slave's, so it is on the bus in the first cycle after release.
   task automatic check_first_access(real tr);
-    ahb_wait(first_access_other);
-    if (rq_t_data[first_access_other] >= tr || rq_t_data[first_access_other] < tr - hclk_ns)
-      fail($sformatf("bench: the other slave's address phase was sampled at %.3f ns, not in the last cycle before the release at %.3f ns",
-                     rq_t_data[first_access_other], tr));
+    real expected;
+    expected = next_host_edge(tr) + hclk_ns;
+    ahb_wait(first_access);
+    if (!near(rq_t_data[first_access], expected))
+      fail($sformatf("bench: the first address phase after the release at %.3f ns was sampled at %.3f ns, not at %.3f ns",
+                     tr, rq_t_data[first_access], expected));
   endtask
 
   task automatic run_reset_host();
@@ -2111,6 +2187,7 @@ module che_tb;
           @(posedge hclk);
         host_reset_with_access(0, tf, tr);
         id = ahb_push(CHE, T_NONSEQ, A_ID, 1'b0, 3'd2, 32'h0, 0, tr - 2.0 * hclk_ns + 0.01);
+        first_access = id;
         pulse_host(tf, tr - tf);
         check_first_access(tr);
         ahb_wait(id);
