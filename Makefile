@@ -10,6 +10,7 @@ PROJECT_DIR := $(CURDIR)
 WORK_HOME := $(PROJECT_DIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT)
 PLACED := $(RESULTS)/3_3_place_gp.odb
+REPAIRED := $(RESULTS)/3_6_place_repaired.odb
 
 RTL_FILES ?= $(shell $(PYTHON) flow/design_files.py design.json)
 
@@ -22,7 +23,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: setup synth floorplan place check-place check-floorplan check-no-256x128 cell-count power-sources early picture test clean
+SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
+
+.PHONY: setup synth floorplan place repair placed-timing check-place check-floorplan check-no-256x128 \
+  cell-count power-sources early picture test clean ci unit
 
 # SET-UP
 setup: $(WORK_HOME)/memories.mk
@@ -40,12 +44,34 @@ floorplan: setup
 # Through global placement, then the checks that the placed database must pass before routing.
 place: setup
 	$(ORFS) 3_3_place_gp
-	$(MAKE) --no-print-directory check-place check-no-256x128
+	$(MAKE) --no-print-directory check-place check-floorplan check-no-256x128
+
+# Resizing and legalization as the flow has them, then setup repair on the legal placement.
+repair: $(REPAIRED)
+
+$(REPAIRED): $(PLACED) flow/repair_setup.tcl
+	rm -f $@
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+	mkdir -p $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT)
+	CHE_ODB=$(RESULTS)/3_5_place_dp.odb CHE_SDC=constraints/che.sdc CHE_LIBS="$(SLOW_LIBS)" CHE_REPAIRED=$@ \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" DETAIL_PLACEMENT_ARGS="-max_displacement {500 200}" \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/repair_setup.tcl \
+	  2>&1 | tee $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT)/3_6_place_repaired.log; test -f $@
+
+# Slack in mode func at the slow corner, and the endpoints within 50 ps of failing by unit.
+TIMING_ODB ?= $(REPAIRED)
+placed-timing:
+	mkdir -p $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT)
+	CHE_ODB=$(TIMING_ODB) CHE_SDC=constraints/che_func.sdc CHE_LIBS="$(SLOW_LIBS)" \
+	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/timing_by_unit.tcl \
+	  > $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT)/$(basename $(notdir $(TIMING_ODB))).units.txt
+	grep -E "^(timing_by_unit|unit |u_|che |wns|tns)" \
+	  $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT)/$(basename $(notdir $(TIMING_ODB))).units.txt
 
 # CHECKS
 check-place:
 	for sdc in che che_func che_shift; do \
-	  CHE_ODB=$(PLACED) CHE_SDC=constraints/$$sdc.sdc CHE_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")" \
+	  CHE_ODB=$(PLACED) CHE_SDC=constraints/$$sdc.sdc CHE_LIBS="$(SLOW_LIBS)" \
 	    $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/check_place.tcl || exit 1; \
 	done
 
@@ -67,9 +93,10 @@ power-sources:
 early:
 	signoff run signoff/che.toml --early $(PLACED)
 
+PICTURE_ODB ?= $(REPAIRED)
 picture:
-	CHE_ODB=$(PLACED) CHE_DEF=$(RESULTS)/3_3_place_gp.def $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
-	$(PYTHON_EXE) flow/picture.py $(RESULTS)/3_3_place_gp.def runs/che_placed.png \
+	CHE_ODB=$(PICTURE_ODB) CHE_DEF=$(PICTURE_ODB:.odb=.def) $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py $(PICTURE_ODB:.odb=.def) runs/che_placed.png \
 	  $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n "s/^[A-Z_]*: //p")
 
 # Each project check must fail on its own bad case.
@@ -82,9 +109,51 @@ test:
 	! CHE_ODB=$(WORK_HOME)/tests/floorplan_bad.odb CHE_CONFIG="$$(cat tests/cases/floorplan_bad/config.txt)" \
 	  $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
 	! CHE_ODB=$(PLACED) CHE_SDC=tests/cases/sdc_unmatched/che.sdc \
-	  CHE_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")" \
+	  CHE_LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/check_place.tcl
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/che/$(FLOW_VARIANT)
+
+# CI
+# Every check runs, even after a failure, and the summary comes last. The signoff runs pass on
+# SIGNOFF OPEN and PARTIAL, which exit 0.
+CI_CHECKS := model unit bench place early test
+
+ci:
+	@mkdir -p build
+	@results=""; passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$check; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  results="$$results$$verdict $$check $$(($$(date +%s) - start)) s\n"; \
+	done; \
+	printf "$$results"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+ci-unit:
+	$(MAKE) --no-print-directory -j 4 unit
+
+ci-bench:
+	signoff run signoff/che.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-bench -j $(NUM_CORES)
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-early:
+	signoff run signoff/che.toml --early $(PLACED) --out build/signoff/ci-early -j $(NUM_CORES)
+
+ci-test:
+	$(MAKE) --no-print-directory test
+
+# UNIT TESTS
+include $(wildcard tests/unit/*.mk)

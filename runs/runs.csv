@@ -6,3 +6,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 04_synthesis_script_area,3_3_place_gp,-0.204,-108.0,0.002,,,13713,101228
 05_legalization,3_3_place_gp,-0.201,-87.8,-0.011,,,14563,108612
 05_legalization,3_5_place_dp,-0.202,-92.5,-0.006,,,14577,108688
+06_yosys_part_select,rtl,,,,,,,
+07_setup_repair,3_3_place_gp,-0.134,-98.2,-0.010,,,13866,101488
+07_setup_repair,3_5_place_dp,-0.130,-97.1,-0.002,,,13881,101572
+07_setup_repair,3_6_place_repaired,-0.000,-0.000,,,,13886,101581
+08_port_logic,3_3_place_gp,-0.076,-0.2,-0.011,,,13849,100939
+08_port_logic,3_5_place_dp,-0.075,-0.2,-0.003,,,13862,101015
+08_port_logic,3_6_place_repaired,0.000,0.000,,,,13863,101016

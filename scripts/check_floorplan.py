@@ -12,6 +12,7 @@ import odb
 UTILIZATION_TOLERANCE = 0.025
 ORIENTATIONS = {"R180": "S", "MX": "FS"}
 CHAINS = 16
+BUS_CHAIN = 15
 
 failures = []
 
@@ -216,16 +217,39 @@ def next_scan_input(net):
 def chain_from(block, name):
     port = block.findBTerm(name)
     net = port.getNet() if port else None
-    length = 0
+    chain = []
     visited = set()
     while net:
         flop = next_scan_input(net)
         if flop is None or flop.getId() in visited:
             break
         visited.add(flop.getId())
-        length += 1
+        chain.append(flop)
         net = flop.findITerm("QN").getNet()
-    return length
+    return chain
+
+
+def clock_port(inst):
+    # The clock port behind a flop, through buffers, inverters and clock gates.
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+            continue
+        inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
 
 
 def check_chains(block):
@@ -235,7 +259,8 @@ def check_chains(block):
         fail(f"{len(plain)} flops were not swapped to scan flops")
     looped = sum(1 for inst in flops if inst.findITerm("SI").getNet()
                  and inst.findITerm("SI").getNet() == inst.findITerm("QN").getNet())
-    lengths = [chain_from(block, f"scan_in[{index}]") for index in range(CHAINS)]
+    chains = [chain_from(block, f"scan_in[{index}]") for index in range(CHAINS)]
+    lengths = [len(chain) for chain in chains]
     print(f"check_floorplan: {len(flops)} scan flops, chain lengths {lengths}")
     if looped == len(flops):
         print("check_floorplan: chains are not stitched yet")
@@ -247,8 +272,24 @@ def check_chains(block):
     for index, length in enumerate(lengths):
         if not length:
             fail(f"chain {index} is empty")
-    if min(lengths) and (max(lengths) - min(lengths)) > 0.10 * max(lengths):
-        fail(f"chains are {min(lengths)} to {max(lengths)} flops, more than 10% apart")
+
+    # Chains 0 to 14 share the clk_core flops within 10%. Chain 15 holds every hclk flop, however
+    # few they are, because a chain never changes clock.
+    core = lengths[:BUS_CHAIN]
+    if min(core) and (max(core) - min(core)) > 0.10 * max(core):
+        fail(f"chains 0 to {BUS_CHAIN - 1} are {min(core)} to {max(core)} flops, more than 10% apart")
+    clocks = {inst.getId(): clock_port(inst) for inst in flops}
+    unclocked = sum(1 for clock in clocks.values() if clock is None)
+    if unclocked:
+        fail(f"{unclocked} scan flops have no clock port behind them")
+    for index, chain in enumerate(chains):
+        expected = "hclk" if index == BUS_CHAIN else "clk_core"
+        strays = sum(1 for inst in chain if clocks[inst.getId()] != expected)
+        if strays:
+            fail(f"chain {index} holds {strays} flops that are not on {expected}")
+    bus_flops = sum(1 for clock in clocks.values() if clock == "hclk")
+    if len(chains[BUS_CHAIN]) != bus_flops:
+        fail(f"chain {BUS_CHAIN} holds {len(chains[BUS_CHAIN])} of the {bus_flops} hclk flops")
 
 
 def check_layers(block, tech, top_signal, top_supply, flow_top):

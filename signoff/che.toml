@@ -33,3 +33,59 @@ name = "fakeram_256x64"
 [power]
 sources.VDD = [["M9", 118.640, 125.000], ["M9", 118.640, 25.000], ["M9", 129.440, 125.000], ["M9", 129.440, 25.000], ["M9", 172.640, 75.000], ["M9", 21.440, 125.000], ["M9", 21.440, 25.000], ["M9", 226.640, 125.000], ["M9", 226.640, 25.000], ["M9", 269.840, 75.000], ["M9", 280.640, 75.000], ["M9", 32.240, 125.000], ["M9", 32.240, 25.000], ["M9", 75.440, 75.000]]
 sources.VSS = [["M9", 124.040, 75.000], ["M9", 167.240, 125.000], ["M9", 167.240, 25.000], ["M9", 178.040, 125.000], ["M9", 178.040, 25.000], ["M9", 221.240, 75.000], ["M9", 232.040, 75.000], ["M9", 26.840, 75.000], ["M9", 275.240, 125.000], ["M9", 275.240, 25.000], ["M9", 70.040, 125.000], ["M9", 70.040, 25.000], ["M9", 80.840, 125.000], ["M9", 80.840, 25.000]]
+
+# CROSSINGS, FUNCTIONAL MODE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.load_request*", "u_config_cdc.count_request*"]
+stages = 3
+reason = "toggle requests from the register bank, each through three che_sync stages (u_request_sync) on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.load_ack*", "u_config_cdc.count_ack*"]
+stages = 3
+reason = "toggle acknowledges from the core, each through three che_sync stages (u_ack_sync) on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.load_set*"]
+reason = "the configuration set is held on hclk while its load request is outstanding, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.count_index*"]
+reason = "the counter select is held on hclk while its read request is outstanding, and the core takes its snapshot only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.counter_value*"]
+reason = "the counter snapshot is held on clk_core until the next request, and the register bank reads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "hresetn"]
+modes = ["func"]
+reason = "each reset asserts at any time and is released through its own che_reset_sync (u_core_reset_sync, u_host_reset_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2*", "u_host_reset_sync.stage2*"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain through a che_reset_sync of its own (u_config_cdc.u_core_reset_host, u_config_cdc.u_host_reset_core), so the crossing resets as a pair"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has bits there (TAPS uses 8:0 and 24:16, the others at most 8:0), and unused bits are ignored on writes"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY, and NONSEQ and SEQ are served alike, so only htrans[1] is read"
+
+[[allow]]
+what = "unread_input"
+names = ["ms_desc[3]", "ms_desc[7]", "ms_desc[16]", "ms_desc[17]", "ms_desc[18]", "ms_desc[19]", "ms_desc[20]", "ms_desc[21]", "ms_desc[22]", "ms_desc[23]", "ms_desc[24]", "ms_desc[25]", "ms_desc[26]", "ms_desc[27]", "ms_desc[28]", "ms_desc[29]", "ms_desc[30]", "ms_desc[31]"]
+reason = "reserved descriptor bits, which the specification ignores"
