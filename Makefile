@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
 .PHONY: setup synth floorplan place repair placed-timing check-place check-floorplan check-no-256x128 \
-  cell-count power-sources early picture test clean ci unit
+  cell-count power-sources early picture test clean ci unit four-state scan-shift
 
 # SET-UP
 setup: $(WORK_HOME)/memories.mk
@@ -82,6 +82,13 @@ check-floorplan:
 check-no-256x128:
 	scripts/check_no_256x128 build
 
+four-state:
+	scripts/four_state_reset
+
+# Gate-level shift of the stitched placed netlist, which takes several minutes in Icarus.
+scan-shift:
+	scripts/scan_shift
+
 cell-count: setup
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
 	  $(WORK_HOME)/results/asap7/che/units/1_2_yosys.v
@@ -111,6 +118,10 @@ test:
 	! CHE_ODB=$(PLACED) CHE_SDC=tests/cases/sdc_unmatched/che.sdc \
 	  CHE_LIBS="$(SLOW_LIBS)" \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/check_place.tcl
+	mkdir -p build/scripts
+	! scripts/four_state_reset --patch tests/cases/fourstate_phase_reset/che_sequencer.patch \
+	  --work build/scripts/four_state_reset_bad > build/scripts/four_state_reset_bad.log 2>&1
+	grep -q "FOURSTATE FAIL ms_ready is x" build/scripts/four_state_reset_bad.log
 
 clean:
 	rm -rf $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT) \

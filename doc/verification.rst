@@ -84,7 +84,7 @@ frame. The runs together take about 1.2 s.
      - random start states, both resets together and in each cycle of a load and of a counter read
 
 The figures of the bench and their pass state are in ``runs/`` and the README. Misses stand in
-``tb/pending``.
+``signoff/pending``.
 
 Not covered by the bench
 ------------------------

@@ -16,7 +16,7 @@ and the full sign-off run are the next milestone.
 
 ## Targets and measured results
 
-Figures from the bench are from the sign-off command's bench run on commit 68de1fb. Layout figures
+Figures from the bench are from the sign-off command's bench, mutant and coverage runs on commit 0de1595 (RTL of 68de1fb). Layout figures
 are from run 08 (`runs/08_port_logic.rst`) on the same RTL, at the slow corner (SS, 0.63 V, 100 C)
 with placement parasitics and ideal clocks, after the flow's setup repair. Nothing past placement
 has been run.
@@ -77,5 +77,5 @@ The flow's set-up step builds the memory list from the installed platform withou
   that run parallel to them (`runs/02_power_grid.rst`). Signals still stay on M1 to M7.
 - Five mutants survive (two rounding bits in the generator's multipliers, three control
   conditions); see `doc/verification.rst`.
-- Misses stand in `signoff/pending` and `tb/pending`.
+- Misses stand in `signoff/pending`.
 
