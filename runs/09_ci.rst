@@ -41,3 +41,16 @@ The chain check now holds chains 0 to 14 to the 10% balance and requires chain 1
 through buffers and clock gates. The bad case still fails, on the cut chain among others.
 
 Mutants and coverage are not part of this target yet.
+
+From commit 5ae728f on, ``ci-bench`` also runs the mutant and coverage checks. A clean clone of that
+commit through ``.ci/run`` with an empty ``HOME`` and the same bare environment passed in 26 minutes:
+
+.. code-block:: text
+
+   PASS model 1 s
+   PASS unit 58 s
+   PASS bench 320 s
+   PASS place 1000 s
+   PASS early 108 s
+   PASS test 65 s
+   6 passed, 0 failed
