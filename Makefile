@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
 .PHONY: setup synth floorplan place repair placed-timing check-place check-floorplan check-no-256x128 \
-  cell-count power-sources early picture test clean ci unit four-state scan-shift
+  cell-count power-sources early picture test clean ci unit four-state scan-shift scan-shift-broken
 
 # SET-UP
 setup: $(WORK_HOME)/memories.mk
@@ -85,9 +85,16 @@ check-no-256x128:
 four-state:
 	scripts/four_state_reset
 
-# Gate-level shift of the stitched placed netlist, which takes several minutes in Icarus.
+# A gate-level run on the stitched placed netlist, about 17 minutes in Icarus.
 scan-shift:
 	scripts/scan_shift
+
+# With chain 3 cut from its output the same run must fail. It takes as long, so it stays out of make test.
+scan-shift-broken:
+	mkdir -p build/scripts
+	! scripts/scan_shift --spoil tests/cases/scan_broken/spoil.tcl --work build/scripts/scan_shift_bad \
+	  > build/scripts/scan_shift_bad.log 2>&1
+	grep -q "SCAN FAIL chain 3: scan_out is x" build/scripts/scan_shift_bad.log
 
 cell-count: setup
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \

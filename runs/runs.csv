@@ -13,3 +13,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 08_port_logic,3_3_place_gp,-0.076,-0.2,-0.011,,,13849,100939
 08_port_logic,3_5_place_dp,-0.075,-0.2,-0.003,,,13862,101015
 08_port_logic,3_6_place_repaired,0.000,0.000,,,,13863,101016
+10_project_scripts,3_6_place_repaired,,,,,,,

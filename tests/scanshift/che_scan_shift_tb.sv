@@ -92,6 +92,7 @@ module che_scan_shift_tb;
       if (cycle > 0 && cycle <= total) seen[c][cycle-1] = scan_out[c];
       if (cycle < total) scan_in[c] = driven[c][cycle];
       if (cycle == total) done++;
+      if (c == 0 && cycle % 500 == 0) $display("cycle %0d of %0d at %0t", cycle, total, $time);
       cycle++;
     endfunction
   end
@@ -105,6 +106,7 @@ module che_scan_shift_tb;
       int   length;
       int   wrong;
       logic polarity;
+      string kind;
 
       length = -1;
       wrong = 0;
@@ -132,8 +134,9 @@ module che_scan_shift_tb;
         end
       end
       if (wrong > 0) failures++;
-      $display("SCAN CHAIN %0d length %0d %s %0d bits compared %0d wrong", chain, length,
-               polarity ? "inverting" : "non-inverting", total - flush - length + 1, wrong);
+      kind = polarity ? "inverting" : "non-inverting";
+      $display("SCAN CHAIN %0d length %0d %s %0d bits compared %0d wrong", chain, length, kind,
+               total - flush - length + 1, wrong);
     end
     if (failures == 0) $display("SCAN PASS %0d chains", CHAINS);
     else $display("SCAN FAIL %0d of %0d chains", failures, CHAINS);

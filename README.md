@@ -71,8 +71,11 @@ The flow's set-up step builds the memory list from the installed platform withou
   clock-pin slew, port skew, DRC, LVS, antennas, power and static IR drop have no figure yet.
 - The cell count is about twice the plan's estimate of 50,000. `LANES` stays at 2, the nearest
   allowed value; a third lane is not built.
-- The scan shift simulation, the four-state reset simulation and the clock-pin slew script are not
-  written yet.
+- `make four-state` (Icarus, from all-unknown flops, both release orders) and `make scan-shift`
+  (every chain of the placed netlist in shift mode; 979, 978 and 150 flops, no wrong bit) pass, each
+  seen failing on its bad input. The four-state run simulates the RTL after Yosys has turned it
+  into plain Verilog, because Icarus does not read some of its constructs. The clock-pin slew
+  script waits for the clock tree.
 - The power grid adds thin M5 straps, because pdngen cannot stack from the M1 rails to M8 straps
   that run parallel to them (`runs/02_power_grid.rst`). Signals still stay on M1 to M7.
 - Five mutants survive (two rounding bits in the generator's multipliers, three control
