@@ -1,5 +1,8 @@
 export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing is most of the run, so it gets more threads. Both counts are fixed, because a
+# run repeats exactly only at the same count.
+ROUTE_CORES ?= 12
 FLOW_VARIANT ?= base
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -25,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
-.PHONY: setup synth floorplan place repair placed-timing check-place check-floorplan check-no-256x128 \
+.PHONY: setup synth floorplan place repair cts grt route finish signoff scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
   cell-count power-sources early picture test clean ci unit four-state scan-shift scan-shift-broken
 
 # SET-UP
@@ -57,6 +60,44 @@ $(REPAIRED): $(PLACED) flow/repair_setup.tcl
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" DETAIL_PLACEMENT_ARGS="-max_displacement {500 200}" \
 	  $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/repair_setup.tcl \
 	  2>&1 | tee $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT)/3_6_place_repaired.log; test -f $@
+
+# Clock tree on the repaired placement. The flow's own post-placement copy is replaced by it.
+CTS := $(RESULTS)/4_cts.odb
+cts: $(CTS)
+
+$(CTS): $(REPAIRED) flow/cts_pre.tcl flow/cts_post.tcl flow/release_channels.tcl constraints/che.sdc
+	rm -f $@
+	cp $(REPAIRED) $(RESULTS)/3_place.odb
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	test -f $@
+
+# Global routing with the flow's repair, then detailed routing and filler cells.
+GRT := $(RESULTS)/5_1_grt.odb
+ROUTED := $(RESULTS)/5_route.odb
+grt: $(GRT)
+route: $(ROUTED)
+
+$(GRT): $(CTS)
+	rm -f $@
+	$(ORFS) do-5_1_grt
+	test -f $@
+
+$(ROUTED): $(GRT)
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+# Final database, DEF, netlist and GDS.
+FINAL := $(RESULTS)/6_final.gds
+finish: $(FINAL)
+
+$(FINAL): $(ROUTED) flow/final_pre.tcl
+	rm -f $@
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	test -f $@
 
 # Slack in mode func at the slow corner, and the endpoints within 50 ps of failing by unit.
 TIMING_ODB ?= $(REPAIRED)
@@ -134,6 +175,23 @@ clean:
 	rm -rf $(WORK_HOME)/results/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT) \
 	  $(WORK_HOME)/reports/asap7/che/$(FLOW_VARIANT) $(WORK_HOME)/objects/asap7/che/$(FLOW_VARIANT)
 
+# SIGN-OFF
+# The level from a clean checkout to GDS, the sign-off command on every group, and the project's
+# own checks on the final layout. Each step runs even after a failure, and make fails if any did.
+SIGNOFF_OUT ?= build/signoff/che
+OWN_CHECKS := scan-shift-final four-state clock-slew check-cells check-no-256x128
+
+signoff: finish
+	@failed=0; \
+	signoff run signoff/che.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+scan-shift-final:
+	scripts/scan_shift --odb $(FINAL:.gds=.odb) --work build/scripts/scan_shift_final
+
 # CI
 # Every check runs, even after a failure, and the summary comes last. The signoff runs pass on
 # SIGNOFF OPEN and PARTIAL, which exit 0.
@@ -172,6 +230,8 @@ ci-early:
 
 ci-test:
 	$(MAKE) --no-print-directory test
+
+-include flow/checks.mk
 
 # UNIT TESTS
 include $(wildcard tests/unit/*.mk)

@@ -5,6 +5,10 @@ set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
 
+# CLOCK SLEW
+# Every pin of both trees, at every corner. scripts/clock_slew measures it on the final layout.
+set_max_transition 60 -clock_path [get_clocks {clk_core hclk}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -80,10 +84,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # ASYNCHRONOUS INPUTS
-# The arrival at each pin is taken as the edge of the clock it mostly serves, so that the bound
-# below has a start.
-set_input_delay 0 {*}$core_edge [get_ports {rst_core_n test_mode scan_en}]
-set_input_delay 0 {*}$bus_edge [get_ports hresetn]
+# The arrival at each pin is taken as the ideal edge of the clock it mostly serves, so that the
+# bound below has a start. No clock launches these inputs, so no tree latency is added to them.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n test_mode scan_en}]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 # The resets assert at any time and are released through che_reset_sync, and test_mode and scan_en
 # are static in functional operation, so each is bounded by one clk_core period from the pin.
 set_max_delay 941.18 -ignore_clock_latency -from [get_ports {rst_core_n hresetn test_mode scan_en}]

@@ -67,10 +67,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # ASYNCHRONOUS INPUTS
-# The arrival at each pin is taken as the edge of the clock it mostly serves, so that the bound
-# below has a start.
-set_input_delay 0 {*}$core_edge [get_ports {rst_core_n}]
-set_input_delay 0 {*}$bus_edge [get_ports hresetn]
+# The arrival at each pin is taken as the ideal edge of the clock it mostly serves, so that the
+# bound below has a start. No clock launches these inputs, so no tree latency is added to them.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n}]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 # The resets assert at any time, so each is bounded by one clk_core period from the pin.
 set_max_delay 941.18 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
 # No clock launches a reset, so a hold check has no reference.

@@ -48,10 +48,29 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # Buffers for macro pins near the south edge land on the macros, up to 45 um from the nearest free
 # row above them, so legalization may move cells 200 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
+# The flow clears the placement stage's variables before the clock tree, so the hooks get a copy.
+export CHE_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/release_channels.tcl
+# Built from LVT BUFx8 and BUFx12 with a BUFx16f root, estimated and routed on M4 to M7 (M5 for
+# the estimate). The macros' clock pins join the register tree after it is built (cts_post.tcl).
+# Timing is repaired only after the SDC is read again with the tree built.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHE_FLOW_SDC = $(PROJECT_DIR)/constraints/che.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40
+export CHE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+# Margins over the SDC, in ps, for the flow's repair at both corners.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
+export SKIP_REPORT_METRICS = 1
