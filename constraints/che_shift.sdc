@@ -10,6 +10,9 @@ set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core hclk}]
 
+# CLOCK SLEW
+set_max_transition 60 -clock_path [get_clocks {clk_core hclk}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -219,3 +219,45 @@ Interfaces and floorplan
 
 The floorplan, pin order and power grid are derived in the flow scripts under ``flow/`` and
 recorded with each run in ``runs/``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 68de1fb, the last commit that changed ``rtl/``. From then on an RTL
+change needs a reason from a report, a review finding or a failing test, and the run record that
+gives it.
+
+Outline
+-------
+
+The outline is derived once, on the frozen netlist, and the floorplan uses it from then on
+(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``). The core holds the standard cells after
+the scan swap and the macros' LEF area at 52% utilization, and the die is twice as wide as it is
+high, with a margin of 3.24 um (12 rows) on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells of the synthesized netlist
+     - 12,777.2
+   * - Scan swap (``DFFHQN`` to ``SDFH``, 14,832 flops)
+     - 1,081.3
+   * - Ten ``fakeram_256x64``
+     - 7,022.4
+   * - Sum
+     - 20,880.9
+   * - Core needed at 52%
+     - 40,155.4
+
+With a core of ``W - 6.48`` by ``H - 6.48`` um and ``W = 2H``, the height is the root of
+``2H^2 - 19.44H + 41.99 = 40155.4``, rounded to whole rows of 0.27 um:
+
+- die 293.22 x 146.61 um, **42,988.98 um2** (the goal for ``die_area_um2``)
+- core 286.74 x 140.13 um from (3.24, 3.24) to (289.98, 143.37), 40,180.88 um2
+- utilization of the core at the floorplan 51.97%
+
+The figures come from ``flow/outline.tcl`` on the netlist of the frozen RTL
+(``runs/11_first_full_pass.rst``). The cells that placement repair, the clock tree and hold repair
+add come on top of the 52%.

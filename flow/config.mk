@@ -29,6 +29,10 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # FLOORPLAN
+# The outline derived on the frozen netlist at 52% utilization (doc/plan.rst, Outline).
+# flow/outline.tcl derives it again when these two are left out.
+export DIE_AREA = 0 0 293.220 146.610
+export CORE_AREA = 3.240 3.240 289.980 143.370
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -52,17 +56,19 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {500 200}
 export CHE_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # CLOCK TREE
-# Built from LVT BUFx8 and BUFx12 with a BUFx16f root, estimated and routed on M4 to M7 (M5 for
-# the estimate). The macros' clock pins join the register tree after it is built (cts_post.tcl).
-# Timing is repaired only after the SDC is read again with the tree built.
+# Built from LVT BUFx8 and BUFx12 under a BUFx16f root, with a buffer at least every 20 um,
+# estimated on M5 and routed on M4 to M7. The macros' clock pins join the register tree after it
+# is built, the root buffers move next to the clock ports, and buffers whose pins read over 54 ps
+# at the slow corner are sized up (cts_post.tcl). Timing is repaired only after the SDC is read
+# again with the tree built.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CHE_FLOW_SDC = $(PROJECT_DIR)/constraints/che.sdc
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 40
-export CHE_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 -distance_between_buffers 20
+export CHE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # Margins over the SDC, in ps, for the flow's repair at both corners.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
