@@ -44,15 +44,32 @@ synth: setup
 floorplan: setup
 	$(ORFS) floorplan
 
+# STAGES
+# Each stage after global placement saves a database and reruns when the content of its inputs
+# changes (flow/stamp), so that a fresh checkout beside a kept build folder redoes nothing. The
+# flow's own synthesis and placement steps follow its file dates.
+STAMPS := $(RESULTS)/stamps
+FLOW_SETTINGS := flow/config.mk constraints/che.sdc
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	flow/stamp $@ $(filter-out FORCE,$^)
+
 # Through global placement, then the checks that the placed database must pass before routing.
-place: setup
-	$(ORFS) 3_3_place_gp
+place: $(PLACED)
 	$(MAKE) --no-print-directory check-place check-floorplan check-no-256x128
+
+$(PLACED): FORCE setup
+	$(ORFS) 3_3_place_gp
 
 # Resizing and legalization as the flow has them, then setup repair on the legal placement.
 repair: $(REPAIRED)
 
-$(REPAIRED): $(PLACED) flow/repair_setup.tcl
+$(STAMPS)/repair.sha: $(PLACED) flow/repair_setup.tcl $(FLOW_SETTINGS)
+
+$(REPAIRED): $(STAMPS)/repair.sha
 	rm -f $@
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
 	mkdir -p $(WORK_HOME)/logs/asap7/che/$(FLOW_VARIANT)
@@ -65,7 +82,10 @@ $(REPAIRED): $(PLACED) flow/repair_setup.tcl
 CTS := $(RESULTS)/4_cts.odb
 cts: $(CTS)
 
-$(CTS): $(REPAIRED) flow/cts_pre.tcl flow/cts_post.tcl flow/release_channels.tcl constraints/che.sdc
+$(STAMPS)/cts.sha: $(REPAIRED) flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
+  flow/release_channels.tcl $(FLOW_SETTINGS)
+
+$(CTS): $(STAMPS)/cts.sha
 	rm -f $@
 	cp $(REPAIRED) $(RESULTS)/3_place.odb
 	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
@@ -78,22 +98,28 @@ ROUTED := $(RESULTS)/5_route.odb
 grt: $(GRT)
 route: $(ROUTED)
 
-$(GRT): $(CTS)
+$(STAMPS)/grt.sha: $(CTS) $(FLOW_SETTINGS)
+
+$(GRT): $(STAMPS)/grt.sha
 	rm -f $@
 	$(ORFS) do-5_1_grt
 	test -f $@
 
-$(ROUTED): $(GRT)
+$(STAMPS)/route.sha: $(GRT) $(FLOW_SETTINGS)
+
+$(ROUTED): $(STAMPS)/route.sha
 	rm -f $@
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	test -f $@
 
-# Final database, DEF, netlist and GDS.
+# Final database, DEF, netlist, parasitics and GDS.
 FINAL := $(RESULTS)/6_final.gds
 finish: $(FINAL)
 
-$(FINAL): $(ROUTED) flow/final_pre.tcl
+$(STAMPS)/finish.sha: $(ROUTED) flow/final_pre.tcl $(FLOW_SETTINGS)
+
+$(FINAL): $(STAMPS)/finish.sha
 	rm -f $@
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds

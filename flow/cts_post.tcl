@@ -213,6 +213,8 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
 }
 
+source $::env(PROJECT_DIR)/flow/cts_balance.tcl
+
 # The tree before repair, for analysis.
 orfs_write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_0_cts_tree.sdc
