@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
-.PHONY: setup synth floorplan place repair cts grt route finish signoff scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
+.PHONY: setup synth floorplan place repair cts grt route finish signoff signoff-run scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
   cell-count power-sources early picture test clean ci unit four-state scan-shift scan-shift-broken
 
 # SET-UP
@@ -203,17 +203,16 @@ clean:
 
 # SIGN-OFF
 # The level from a clean checkout to GDS, the sign-off command on every group, and the project's
-# own checks on the final layout. Each step runs even after a failure, and make fails if any did.
+# own checks on the final layout. make -k -j 4 signoff runs them side by side; make fails if any
+# of them fails.
 SIGNOFF_OUT ?= build/signoff/che
-OWN_CHECKS := scan-shift-final four-state clock-slew check-cells check-no-256x128
 
-signoff: finish
-	@failed=0; \
-	signoff run signoff/che.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) || failed=1; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; else echo "FAIL $$check"; failed=1; fi; \
-	done; \
-	test $$failed -eq 0
+signoff: signoff-run scan-shift-final four-state clock-slew check-cells check-no-256x128
+
+signoff-run scan-shift-final clock-slew check-cells: finish
+
+signoff-run:
+	signoff run signoff/che.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES)
 
 scan-shift-final:
 	scripts/scan_shift --odb $(FINAL:.gds=.odb) --work build/scripts/scan_shift_final

@@ -220,6 +220,25 @@ Interfaces and floorplan
 The floorplan, pin order and power grid are derived in the flow scripts under ``flow/`` and
 recorded with each run in ``runs/``.
 
+Clock tree
+----------
+
+- ``clk_core`` enters at the middle of the north edge and ``hclk`` on the west edge. Each root
+  buffer is moved next to its port after the tree is built, so the port drives a short wire.
+- The tree is built from LVT ``BUFx8`` and ``BUFx12`` under a ``BUFx16f`` root, with a buffer at
+  least every 20 um, and routed on M4 to M7. The flow estimates clock wires on M5 until routing.
+- The macros' clock pins are taken off the clock before the tree is built, so that no separate
+  macro tree is made. Each macro is then driven by two buffers of its own from the net that feeds
+  the leaf buffer of the nearest register, so that it is clocked at the depth of the registers
+  around it.
+- The SDC limits the slew of every clock-path pin to 60 ps at every corner. Tree buffers over 54 ps
+  are sized up after the tree is built, and a long branch behind the largest buffer gets a repeater.
+- A register group (the free tree, or the tree behind one clock gate) that lies more than 10 ps
+  below the clock's mean arrival at the slow corner gets delay buffers at its root, so that the
+  port registers sit near the mean that the port budgets count from.
+- After the tree the SDC is read again with the tree built, and the flow repairs setup with a
+  margin of 5 ps and hold with 10 ps at the slow and the fast corner.
+
 RTL freeze
 ----------
 
