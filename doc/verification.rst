@@ -38,6 +38,13 @@ minislot that starts while a load is in flight, and never a mix.
    * - ``info.hex``
      - the number of minislots
 
+Two cases aim at faults that ordinary traffic leaves hidden. In ``corners`` every first-pass
+coefficient of three minislots is moved by a few codes, so that the Q product of its pilot
+reciprocal lies less than 8 codes above a rounding step, and four further minislots are drawn
+until some Q blends under ``BLEND`` = 127 lie 2 codes below one. Both only where the refined
+coefficient then changes. Set 1 of the case has ``BLEND`` = 0, which passes the pilot estimate to
+the reciprocal unchanged. ``short`` holds 32 minislots of one row each.
+
 ``python3 -m pytest model`` checks each formula against hand-computed values and re-runs the model
 on every committed case.
 
@@ -46,7 +53,7 @@ Top-level testbench runs
 
 Every run checks each dec and rc beat bit for bit, the order of minislots, that no beat is
 handshaked while ``rst_core_n`` is low, and that ``ms_ready`` is high in one fixed cycle of the
-frame. The runs together take about 1.2 s.
+frame. The runs together take about 0.9 s of Verilator wall time (152 us simulated).
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +74,14 @@ frame. The runs together take about 1.2 s.
    * - ``rates``
      - sustained 16 x 4, 16 x 3, 16 x 5 and 16 x 6 streams at full rate
    * - ``backpressure``
-     - random and long stalls on ``dec_ready`` and ``rc_ready``, nothing lost or reordered
+     - random and long stalls on ``dec_ready`` and ``rc_ready``, nothing lost or reordered, and
+       stalls of 8 to 160 cycles under a stream of one-row minislots
    * - ``config``
      - configuration writes at several points of a minislot under traffic, ``LOAD_BUSY``, the
        switch-over rule
    * - ``threshold``
-     - a minislot whose decisions all fall below the threshold, a disabled channel, all counters
+     - a minislot whose decisions all fall below the threshold, a disabled channel, all counters,
+       the rounding corners of the blend and the pilot reciprocal
    * - ``ahb``
      - every register and reset value, errors, IDLE and BUSY, ``hready`` from a second slave
    * - ``reset_core``
@@ -85,6 +94,35 @@ frame. The runs together take about 1.2 s.
 
 The figures of the bench and their pass state are in ``runs/`` and the README. Misses stand in
 ``signoff/pending``.
+
+Mutants
+-------
+
+The draw of ``signoff run --only mutants`` left five survivors, and we added the stimulus above
+for three of them. Two of those are now caught.
+
+- A constant bit of the blend product's Booth rows (Q) adds 2 to 32 codes below the rounding bit.
+  The bench used only blend weights of 0, 192 and 256, whose products are multiples of 64, so the
+  error never crossed a step. The ``corners`` case catches it.
+- Bit 3 of the low carry of the pilot reciprocal's Q product stuck at 0 takes 8 codes off a
+  product that is then shifted by 12 to 17 bits. Only a product within 8 codes of a step shows
+  it, and only through a reciprocal sensitive to one code. The ``corners`` case catches it.
+- ``first_valid`` stuck at 1 makes lane 0 write decisions in frames without a first-pass row, to
+  the row that the first pass will take next. That row's memory still belongs to the minislot
+  four places earlier, and that data is only lost when a stall holds its re-estimate past the
+  write. The stalls under one-row minislots in ``backpressure`` reach that case with some stall
+  patterns (``+seed=2``, where the counters then differ) but not with the default seed, so it
+  stays a survivor until a stall is placed on that frame on purpose.
+- ``second_read_tail`` loaded in every cycle instead of only in phase 3 stays a survivor. Its
+  only reader takes it in phase 0, one cycle after phase 3, and the phase counter runs freely out
+  of reset, so the loaded value is the same. It differs only in the first frame after a core
+  reset, where no second-pass row is valid. We argue that it cannot be seen at a port, but we
+  have not proved it.
+- The ``center_pass`` register of the coefficient generator loaded in every cycle stays a
+  survivor. It is read at the next estimate of the same minislot, and in between it can only take
+  the channel enable of that minislot's own channel and configuration copy, which no load can
+  change while the minislot is in flight. We argue that it cannot be seen at a port, but we have
+  not proved it.
 
 Not covered by the bench
 ------------------------

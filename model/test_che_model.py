@@ -185,7 +185,7 @@ def test_minislot_rejects_bad_input():
 
 # COMMITTED VECTORS
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
-CASE_NAMES = ("workload", "orders", "mixed", "rates", "threshold", "config", "reset")
+CASE_NAMES = ("workload", "orders", "mixed", "rates", "threshold", "config", "reset", "corners", "short")
 
 
 def read_hex(folder, name, digits):

@@ -1712,8 +1712,10 @@ module che_tb;
   task automatic run_backpressure();
     int m;
     int w;
+    int s;
     m = load_case("mixed");
     w = load_case("workload");
+    s = load_case("short");
     power_up();
     use_set(m, 0);
 
@@ -1758,6 +1760,24 @@ module che_tb;
     rc_low_pct = 50;
     wait_idle(40000);
     rc_mode = 0;
+
+    // one-row minislots with stalls of either output starting in any frame
+    use_set(s, 0);
+    for (int k = 0; k < 6; k++)
+      send_case(s);
+    fork
+      wait_idle(40000);
+      while (send_q.size() > 0 || ms_inst >= 0 || outputs_owed() > 0) begin
+        if ($urandom_range(0, 1) == 0)
+          rc_mode = 2;
+        else
+          dec_mode = 2;
+        wait_core($urandom_range(8, 160));
+        rc_mode = 0;
+        dec_mode = 0;
+        wait_core($urandom_range(4, 80));
+      end
+    join
     check_counters("after back-pressure");
   endtask
 
@@ -1808,6 +1828,7 @@ module che_tb;
     int c;
     int r;
     int k;
+    int p;
     c = load_case("threshold");
     power_up();
     use_set(c, 0);
@@ -1847,6 +1868,16 @@ module che_tb;
     rc_mode = 0;
     ms_gap_pct = 0;
     check_counters("after the channel enable mix");
+
+    // rounding corners of the blend and the pilot reciprocal, under both sets of their case
+    p = load_case("corners");
+    use_set(p, 0);
+    send_case(p);
+    wait_idle(20000);
+    use_set(p, 1);
+    send_case(p);
+    wait_idle(20000);
+    check_counters("after the rounding corners");
   endtask
 
   task automatic expect_error(int id, string what);
