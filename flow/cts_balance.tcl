@@ -55,7 +55,7 @@ foreach clock {clk_core hclk} {
     set input $net
     for {set i 0} {$i < $buffers} {incr i} {
       set buffer [odb::dbInst_create $block $delay_cell che_clock_delay_$delays]
-      set output [odb::dbNet_create $block che_clock_delay_$delays]
+      set output [odb::dbNet_create $block che_clock_delay_net_$delays]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
