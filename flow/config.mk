@@ -69,12 +69,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -distance_between_buffers 20
 export CHE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# Margins over the SDC, in ps, for the flow's repair at both corners.
+# Margins over the SDC, in ps, for the flow's repair at both corners. At 10 ps of hold margin the
+# first routed layout missed hold by up to 15 ps in the sign-off command's extraction, on port
+# inputs and scan paths.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 25
 export TNS_END_PERCENT = 100
 
 # ROUTING
+# Repair after global routing keeps every net 10% inside its slew and capacitance limits, because
+# one scan input read 326 ps against 320 on the first routed layout.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The platform gives M8 and M9 no resistance, which stops the final report's drop analysis.
