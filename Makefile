@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
-.PHONY: setup synth floorplan place repair cts grt route finish signoff signoff-run scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
+.PHONY: setup synth floorplan place repair cts grt route eco finish signoff signoff-run scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
   cell-count power-sources early picture test clean ci unit four-state scan-shift scan-shift-broken
 
 # SET-UP
@@ -113,15 +113,30 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	test -f $@
 
-# Final database, DEF, netlist, parasitics and GDS.
+# ECO on the routed database: repair on extracted parasitics at both corners, delay-buffer chains
+# where repair leaves an endpoint short, and incremental routing of the touched nets (flow/eco.tcl,
+# settings in flow/eco.mk).
+include flow/eco.mk
+ECO := $(RESULTS)/5_4_eco.odb
+eco: $(ECO)
+
+$(STAMPS)/eco.sha: $(ROUTED) flow/eco.tcl flow/eco.mk $(FLOW_SETTINGS)
+
+$(ECO): $(STAMPS)/eco.sha
+	rm -f $@
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+# Final database, DEF, netlist, parasitics and GDS, from the ECO's database.
 FINAL := $(RESULTS)/6_final.gds
 finish: $(FINAL)
 
-$(STAMPS)/finish.sha: $(ROUTED) flow/final_pre.tcl $(FLOW_SETTINGS)
+$(STAMPS)/finish.sha: $(ECO) flow/final_pre.tcl $(FLOW_SETTINGS)
 
 $(FINAL): $(STAMPS)/finish.sha
 	rm -f $@
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO) $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	test -f $@
 

@@ -69,11 +69,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -distance_between_buffers 20
 export CHE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# Margins over the SDC, in ps, for the flow's repair at both corners. At 10 ps of hold margin the
-# first routed layout missed hold by up to 15 ps in the sign-off command's extraction, on port
-# inputs and scan paths.
+# Margins over the SDC, in ps, for the flow's repair at both corners. At 25 ps of hold margin the
+# repair after the tree did not converge (17,221 hold buffers, a scan input still 46.7 ps short,
+# and 2,565 endpoints left for the slow repair after global routing), so the flow repairs to 10 ps
+# and the ECO stage on the routed database (flow/eco.tcl) mends what extraction shows after that.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # ROUTING
