@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
-.PHONY: setup synth floorplan place repair cts grt route eco finish signoff signoff-run scan-shift-final placed-timing check-place check-floorplan check-no-256x128 \
+.PHONY: setup synth floorplan place repair cts grt route eco finish signoff signoff-run scan-shift-final check-no-256x128-final placed-timing check-place check-floorplan check-no-256x128 \
   cell-count power-sources early picture test clean ci unit four-state scan-shift scan-shift-broken
 
 # SET-UP
@@ -113,9 +113,8 @@ $(ROUTED): $(STAMPS)/route.sha
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	test -f $@
 
-# ECO on the routed database: repair on extracted parasitics at both corners, delay-buffer chains
-# where repair leaves an endpoint short, and incremental routing of the touched nets (flow/eco.tcl,
-# settings in flow/eco.mk).
+# ECO on the routed database: threshold-voltage swaps on the extracted layout at both corners,
+# which leave every cell and wire in place (flow/eco.tcl, settings in flow/eco.mk).
 include flow/eco.mk
 ECO := $(RESULTS)/5_4_eco.odb
 eco: $(ECO)
@@ -124,18 +123,20 @@ $(STAMPS)/eco.sha: $(ROUTED) flow/eco.tcl flow/eco.mk $(FLOW_SETTINGS)
 
 $(ECO): $(STAMPS)/eco.sha
 	rm -f $@
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $@
 
-# Final database, DEF, netlist, parasitics and GDS, from the ECO's database.
+# Final database, DEF, netlist, parasitics and GDS, from the ECO's database when flow/eco.mk
+# enables the ECO stage, else from the routed database.
+FINISH_FROM := $(if $(filter 1,$(CHE_ECO_ENABLED)),$(ECO),$(ROUTED))
 FINAL := $(RESULTS)/6_final.gds
 finish: $(FINAL)
 
-$(STAMPS)/finish.sha: $(ECO) flow/final_pre.tcl $(FLOW_SETTINGS)
+$(STAMPS)/finish.sha: $(FINISH_FROM) flow/final_pre.tcl flow/eco.mk $(FLOW_SETTINGS)
 
 $(FINAL): $(STAMPS)/finish.sha
 	rm -f $@
-	cp $(ECO) $(RESULTS)/6_1_fill.odb
+	cp $(FINISH_FROM) $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	test -f $@
@@ -190,9 +191,12 @@ early:
 	signoff run signoff/che.toml --early $(PLACED)
 
 PICTURE_ODB ?= $(REPAIRED)
+PICTURE_PNG ?= runs/che_placed.png
+PICTURE_ROUTED ?= 0
 picture:
-	CHE_ODB=$(PICTURE_ODB) CHE_DEF=$(PICTURE_ODB:.odb=.def) $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
-	$(PYTHON_EXE) flow/picture.py $(PICTURE_ODB:.odb=.def) runs/che_placed.png \
+	mkdir -p build/picture
+	CHE_ODB=$(PICTURE_ODB) CHE_DEF=build/picture/$(notdir $(PICTURE_ODB:.odb=.def)) $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
+	CHE_PICTURE_ROUTED=$(PICTURE_ROUTED) $(PYTHON_EXE) flow/picture.py build/picture/$(notdir $(PICTURE_ODB:.odb=.def)) $(PICTURE_PNG) \
 	  $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n "s/^[A-Z_]*: //p")
 
 # Each project check must fail on its own bad case.
@@ -222,12 +226,18 @@ clean:
 # of them fails.
 SIGNOFF_OUT ?= build/signoff/che
 
-signoff: signoff-run scan-shift-final four-state clock-slew check-cells check-no-256x128
+signoff: signoff-run scan-shift-final four-state clock-slew check-cells check-no-256x128-final
 
-signoff-run scan-shift-final clock-slew check-cells: finish
+signoff-run scan-shift-final clock-slew check-cells check-no-256x128-final: finish
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs compare with.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run signoff/che.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES)
+	signoff run signoff/che.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS)
+
+# After the flow, so that every netlist and database of the level is read.
+check-no-256x128-final:
+	scripts/check_no_256x128 build
 
 scan-shift-final:
 	scripts/scan_shift --odb $(FINAL:.gds=.odb) --work build/scripts/scan_shift_final

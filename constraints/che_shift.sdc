@@ -69,14 +69,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 # Likewise from the core side to the bus side.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
-# ASYNCHRONOUS INPUTS
-# The arrival at each pin is taken as the ideal edge of the clock it mostly serves, so that the
-# bound below has a start. No clock launches these inputs, so no tree latency is added to them.
-set_input_delay 0 -clock clk_core [get_ports {rst_core_n}]
-set_input_delay 0 -clock hclk [get_ports hresetn]
-# The resets assert at any time, so each is bounded by one functional clk_core period from the pin
-# to the registers. The stream handshake outputs, which rst_core_n gates at the pins, are timed
-# against the shift clock with their output budget instead.
-set_max_delay 941.18 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}] -to [all_registers -data_pins]
-# No clock launches a reset, so a hold check has no reference.
-set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+# RESETS
+# Scan shift runs with both resets released. With test_mode high each reset reaches its registers
+# straight from the pin (che_reset_sync), so a low reset during a shift would clear the chains; the
+# test program holds rst_core_n and hresetn high through every shift, as the scan shift simulation
+# (tests/scanshift) does. Their paths are bounded in mode func.
+set_case_analysis 1 [get_ports {rst_core_n hresetn}]

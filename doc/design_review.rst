@@ -89,7 +89,8 @@ Plan review
        cell estimate left out.
      - medium
      - About 5,000 hold and port cells are carried in the estimate, and the pin channels leave room.
-     - cell count after hold repair (first routed run)
+     - cell count after hold repair (first routed run): run 11 placed 103,834 cells, 6,643 of them
+       hold buffers; the macro inputs' hold closed after the ECO's threshold-voltage swaps
    * - R11
      - In N or FN orientation ``rd_out`` sits at the end of the pin edge farthest from the logic, so
        the longest read run is 125 um.
@@ -100,7 +101,8 @@ Plan review
      - The macro's view already draws about 3 mW at full clock, so adding 4 mW on top gives 7 mW.
      - medium
      - The limits add 1.0 mW per macro.
-     - power report per macro in the first full sign-off run
+     - power report per macro in the first full sign-off run: run 11 reads 40.0 mW for the ten
+       macros (4.0 mW each) of 77.3 mW in all
 
 Second reading
 --------------

@@ -279,4 +279,5 @@ With a core of ``W - 6.48`` by ``H - 6.48`` um and ``W = 2H``, the height is the
 
 The figures come from ``flow/outline.tcl`` on the netlist of the frozen RTL
 (``runs/11_first_full_pass.rst``). The cells that placement repair, the clock tree and hold repair
-add come on top of the 52%.
+add come on top of the 52%: in the final layout of run 11, cells and macros fill 53.81% of the
+core (``scripts/check_cells``), with 6,643 hold buffers.

@@ -1,15 +1,22 @@
 # ECO ON THE ROUTED DATABASE
 # Run by make eco through the flow's 'run' target, so that the flow's variables, libraries and
 # both corners are loaded as in its own stages. Reads the routed database with filler cells
-# (5_route.odb), extracts it with the platform's extraction rules, reads the parasitics for the
-# slow and the fast corner, and repairs what still misses: hold first (with CHE_ECO_HOLD_MARGIN),
-# then setup. The fillers are taken out for the repair and put back after it. Only the nets whose
-# pins changed or moved lose their wires, and global and detailed routing run again incrementally.
-# Writes 5_4_eco.odb. With nothing to repair, the routed database is written unchanged.
+# (5_route.odb), extracts it with the platform's extraction rules, and reads the parasitics for
+# the slow and the fast corner.
+#
+# Each endpoint whose hold slack is under CHE_ECO_HOLD_MARGIN gets slower cells on its worst hold
+# path by threshold-voltage swaps only (SLVT to LVT, LVT to RVT). The three flavours of a cell share
+# one layout apart from the implant, so no cell moves and no wire changes: the routed database
+# stays routed. A swap stays only if every path through the cell keeps CHE_ECO_SETUP_MARGIN of
+# setup slack at the slow corner. Writes 5_4_eco.odb, with the swaps listed in the log; with
+# nothing to swap, the routed database is written unchanged.
+#
+# An ECO that inserts buffers needs new routing. Incremental global routing, in a session of its
+# own on the routed database, gave guides that made detailed routing rip up the whole design
+# (1,075,319 violations at 30% of the first pass, 40 GB; run 11), so this stage does not insert.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set hold_margin $::env(CHE_ECO_HOLD_MARGIN)
 set setup_margin $::env(CHE_ECO_SETUP_MARGIN)
@@ -36,107 +43,170 @@ proc che_slack {label} {
   report_worst_slack -min -digits 1
   report_tns -max -digits 1
   report_tns -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators
 }
 
-# Endpoints that repair_timing leaves short of the hold margin (RSZ-0064) get a chain of delay
-# buffers in front of the pin, as many as the missing slack needs, when the pin's setup slack has
-# room for them at the slow corner.
-proc che_hold_chains {margin cell fast_delay slow_delay} {
-  set block [ord::get_db_block]
-  set paths [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.01}] \
-    -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-  # Path objects do not survive another timing query or an edit of the netlist: read them all
-  # first.
-  set ends {}
-  foreach path $paths {
-    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  }
-  set added 0
-  foreach end $ends {
-    lassign $end name slack
-    set pin [get_pins $name]
-    set setup [get_property $pin slack_max]
-    set count [expr {int(ceil(($margin - $slack) / $fast_delay))}]
-    if {$setup ne "INF" && $setup < $count * $slow_delay + 10.0} {
-      puts [format "eco: %s hold %.1f ps, setup %.1f ps: no room for %d buffers" $name $slack $setup $count]
-      continue
+# The slower flavour of a master, or "" when it is already the slowest (RVT).
+proc che_slower {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$name] ne ""} {
+        return $name
+      }
+      return ""
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set location [lrange [$inst getLocation] 0 1]
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {[lindex $location 0] / double($dbu)}]
-    set y [expr {[lindex $location 1] / double($dbu)}]
-    for {set i 0} {$i < $count} {incr i} {
-      set index [incr ::che_eco_index]
-      insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name che_eco_hold_$index -net_name che_eco_hold_net_$index
-      incr added
-    }
-    puts [format "eco: %s hold %.1f ps, setup %.1f ps: %d buffers" $name $slack $setup $count]
   }
-  puts "eco: $added delay buffers in chains"
-  return $added
+  return ""
 }
-set ::che_eco_index 0
+
+proc che_hold_slack {pin} {
+  return [get_property [get_pins $pin] slack_min]
+}
+
+# Worst setup slack over the pins of an instance.
+proc che_setup_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $inst]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
 che_extract 5_4_eco_before
 che_slack before
 
-# Positions of every cell before the repair, to find the nets whose pins move.
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+# Endpoints under the hold margin, read before any edit, since path objects do not survive
+# another timing query.
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin - 0.001}] \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  lappend ends [get_full_name [get_property $path endpoint]]
+}
+puts "eco: [llength $ends] endpoints under $hold_margin ps of hold slack"
+
+set swaps 0
+foreach end $ends {
+  set before [che_hold_slack $end]
+  # The cells on the worst hold path to the endpoint, from the endpoint back.
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1] 0]
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[get_cells -quiet -of_objects $pin] eq ""} continue
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    # Registers, clock gates and macros keep their flavour: the flops stay LVT (DONT_USE_CELLS).
+    if {[regexp {^(DFF|SDF|ICG|fakeram)} [get_property [get_cells $inst] ref_name]]} continue
+    set cells [linsert $cells 0 $inst]
+  }
+  foreach inst $cells {
+    if {[che_hold_slack $end] >= $hold_margin} break
+    while {1} {
+      set master [get_property [get_cells $inst] ref_name]
+      set slower [che_slower $master]
+      if {$slower eq ""} break
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$slower] 0]
+      set setup [che_setup_slack $inst]
+      if {$setup < $setup_margin} {
+        replace_cell [get_cells $inst] [lindex [get_lib_cells */$master] 0]
+        puts [format "eco: %s %s to %s kept back, setup %.1f ps" $inst $master $slower $setup]
+        break
+      }
+      incr swaps
+      puts [format "eco: %s %s to %s, %s hold %.1f ps, setup of the cell %.1f ps" $inst $master \
+        $slower $end [che_hold_slack $end] $setup]
+      if {[che_hold_slack $end] >= $hold_margin} break
+    }
+  }
+  puts [format "eco: %s hold %.1f ps before, %.1f ps after" $end $before [che_hold_slack $end]]
+}
+puts "eco: $swaps threshold-voltage swaps"
+
+# An endpoint still short after the swaps on its data path has its capturing register clocked
+# later than the others. The clock buffers above it, from the leaf up, then go to a faster flavour
+# (RVT to LVT, LVT to SLVT), which clocks their registers earlier. Each swap stays only if the
+# endpoint gains, no other endpoint falls under the hold margin and the worst setup slack keeps
+# the setup margin.
+proc che_faster {master} {
+  foreach {from to} {_ASAP7_75t_L _ASAP7_75t_SL _ASAP7_75t_R _ASAP7_75t_L} {
+    if {[string match *$from $master]} {
+      set name [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$name] ne ""} {
+        return $name
+      }
+      return ""
+    }
+  }
+  return ""
 }
 
-global_route -start_incremental
-remove_fillers
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
-foreach round {1 2} {
-  if {[che_hold_chains $hold_margin $::env(CHE_ECO_DELAY_CELL) 14.0 40.0] == 0} break
+proc che_short_ends {margin} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -slack_max [expr {$margin - 0.001}] \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort $names]
 }
-detailed_placement {*}$::env(CHE_DETAIL_PLACEMENT_ARGS)
-check_placement -verbose
 
-# Nets whose pins changed or moved: their wires go, so that routing puts them back.
-array set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [$inst getLocation]
-      && [lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+proc che_worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+set leaf_swaps 0
+foreach end $ends {
+  if {[che_hold_slack $end] >= $hold_margin} continue
+  set inst [get_cells -of_objects [get_pins $end]]
+  set pin [concat [get_pins -quiet [get_full_name $inst]/CLK] [get_pins -quiet [get_full_name $inst]/clk]]
+  if {[llength $pin] != 1} {
+    puts "eco: $end has no single clock pin"
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set touched([$net getName]) $net
+  # From the leaf buffer up the tree, three buffers at most.
+  for {set level 0} {$level < 3} {incr level} {
+    set before [che_hold_slack $end]
+    if {$before >= $hold_margin} break
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set buffer [get_cells -of_objects $driver]
+    set master [get_property $buffer ref_name]
+    set faster [che_faster $master]
+    if {$faster eq "" || ![string match BUF* $master]} {
+      puts "eco: $end clock buffer [get_full_name $buffer] $master has no faster flavour"
+      break
+    }
+    set short_before [che_short_ends $hold_margin]
+    set setup_before [che_worst_setup]
+    replace_cell $buffer [lindex [get_lib_cells */$faster] 0]
+    set after [che_hold_slack $end]
+    set short_after [che_short_ends $hold_margin]
+    set setup_after [che_worst_setup]
+    set new {}
+    foreach name $short_after {
+      if {[lsearch -exact $short_before $name] < 0} {
+        lappend new $name
+      }
+    }
+    if {$after <= $before || [llength $new] > 0
+        || $setup_after < min($setup_before, $setup_margin)} {
+      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+      puts [format "eco: %s clock buffer %s to %s kept back: hold %.1f ps, %d new short endpoints, setup %.1f ps" \
+        $end [get_full_name $buffer] $faster $after [llength $new] $setup_after]
+      break
+    }
+    incr leaf_swaps
+    puts [format "eco: %s clock buffer %s %s to %s, hold %.1f ps to %.1f ps, worst setup %.1f ps" $end \
+      [get_full_name $buffer] $master $faster $before $after $setup_after]
+    # The buffer's input, for the next level up.
+    set pin [get_pins [get_full_name $buffer]/A]
   }
 }
-set changed [array size touched]
-puts "eco: $changed nets to route again"
-foreach name [array names touched] {
-  set wire [$touched($name) getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
+puts "eco: $leaf_swaps clock buffer swaps"
 
-if {$changed > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter 64 -verbose 1
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-
-che_extract 5_4_eco_after
 che_slack after
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc

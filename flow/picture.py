@@ -5,6 +5,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, image, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+# With CHE_PICTURE_ROUTED=1 in the environment, the signal wiring on M2 to M7 is drawn as well.
+import os
+routed = os.environ.get("CHE_PICTURE_ROUTED") == "1"
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -32,6 +35,11 @@ view.max_hier()
 # Cell outlines, the top straps and the pins only, so that the cells' own shapes don't hide the
 # placement.
 colours = {"OUTLINE": 0x3060c0, "M9": 0xe0a020, "M5.PIN": 0xd02020, "M4.PIN": 0xd02020}
+if routed:
+    # Filler cells cover every row of a routed layout, so the outlines would hide the wiring.
+    del colours["OUTLINE"]
+    colours.update({"M2": 0x90c090, "M3": 0x9090d0, "M4": 0xc0a0c0, "M5": 0xd0b080, "M6": 0x80c0c0,
+                    "M7": 0xc08080})
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
