@@ -119,11 +119,14 @@ include flow/eco.mk
 ECO := $(RESULTS)/5_4_eco.odb
 eco: $(ECO)
 
-$(STAMPS)/eco.sha: $(ROUTED) flow/eco.tcl flow/eco.mk $(FLOW_SETTINGS)
+$(STAMPS)/eco.sha: $(ROUTED) flow/eco.tcl flow/eco_apply.tcl flow/eco.mk $(FLOW_SETTINGS)
 
 $(ECO): $(STAMPS)/eco.sha
-	rm -f $@
+	rm -f $@ $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(RESULTS)/5_4_eco_swaps.txt
+	CHE_ODB=$(ROUTED) CHE_SWAPS=$(RESULTS)/5_4_eco_swaps.txt CHE_ECO_ODB=$@ \
+	  $(OPENROAD) -no_init -exit -threads 1 flow/eco_apply.tcl
 	test -f $@
 
 # Final database, DEF, netlist, parasitics and GDS, from the ECO's database when flow/eco.mk

@@ -8,8 +8,8 @@
 # path by threshold-voltage swaps only (SLVT to LVT, LVT to RVT). The three flavours of a cell share
 # one layout apart from the implant, so no cell moves and no wire changes: the routed database
 # stays routed. A swap stays only if every path through the cell keeps CHE_ECO_SETUP_MARGIN of
-# setup slack at the slow corner. Writes 5_4_eco.odb, with the swaps listed in the log; with
-# nothing to swap, the routed database is written unchanged.
+# setup slack at the slow corner. Writes the swaps to 5_4_eco_swaps.txt, which flow/eco_apply.tcl
+# applies to the routed database (5_4_eco.odb); with nothing to swap, the list is empty.
 #
 # An ECO that inserts buffers needs new routing. Incremental global routing, in a session of its
 # own on the routed database, gave guides that made detailed routing rip up the whole design
@@ -77,6 +77,12 @@ proc che_setup_slack {inst} {
 
 che_extract 5_4_eco_before
 che_slack before
+
+# Each cell's master before the ECO, to list the swaps at the end.
+array set original {}
+foreach inst [$block getInsts] {
+  set original([$inst getName]) [[$inst getMaster] getName]
+}
 
 # Endpoints under the hold margin, read before any edit, since path objects do not survive
 # another timing query.
@@ -208,5 +214,18 @@ foreach end $ends {
 puts "eco: $leaf_swaps clock buffer swaps"
 
 che_slack after
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# The swaps go to a list that flow/eco_apply.tcl applies to the routed database in a session of
+# its own: a database written after extraction carries the extracted wires, whose DEF then lost
+# 21 M2 shapes in the GDS (run 11).
+set stream [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set listed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$original([$inst getName]) ne $master} {
+    puts $stream "[$inst getName] $original([$inst getName]) $master"
+    incr listed
+  }
+}
+close $stream
+puts "eco: $listed swaps listed"
