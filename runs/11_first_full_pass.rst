@@ -207,7 +207,65 @@ test program must do, since with ``test_mode`` high a reset reaches its register
 pin and a low reset would clear the chains (the scan shift bench ties both high). The second run
 records its figures in ``runs/signoff.csv``.
 
-@SIGNOFF2@
+The second run, on the final layout after the ECO with the swaps applied by ``flow/eco_apply.tcl``
+(``make -k -j 4 signoff SIGNOFF_ARGS=--record``, 31 min 33 s, on commit 975b76e), ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN che (not signed off): 25 passed; open: rtl, ir, drc; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+.. list-table:: Slack of the final layout (ps), sign-off ``slack`` with extracted parasitics
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +6.1
+     - +107.7
+     - +153.3
+     - +8.9
+     - +9.0
+     - +3.0
+   * - shift
+     - +503.0
+     - +632.4
+     - +703.3
+     - +8.9
+     - +9.0
+     - +3.0
+
+Other figures of that run:
+
+- ``lvs`` 7 of 7 (metal and vias traced to every pin; the macros are black boxes taken as their LEF
+  pins); ``routing`` 6 of 6; ``antenna`` not applicable, since the kit has no antenna rules (the
+  flow's ``check_antennas`` found no violation).
+- ``drc``: 174 markers of M6.W.2 (M6 wider than 640 nm) in the 90 of the die's 450 windows that the
+  deck ran on; 24,714 markers in 16 rules that stock blocks break too are not judged. The markers
+  lie on the rows of the M8 straps at the M5 strap positions, where pdngen stacks vias from M5 up
+  to the 1.6 um M8 straps (read from their places, not traced in the layout).
+- ``ir``: VDD 4.9959% (35.0 mV) at ``che_macro_clkbuf_6_1`` (186.46, 3.51), VSS 3.6893% (25.8 mV)
+  at ``u_dec_mem.u_macro`` (134.22, 24.46), against 3%, with the 14 bump points of each net as
+  sources. The flow's own drop analysis, fed over all top straps, read 33.3 mV (5.28%).
+- ``power``: 77.27 mW at TT, of which the ten macros 40.0 mW (4.0 mW each with the limit file's
+  1.0 mW added), the clock 9.5 mW and leakage 1.38 mW.
+- ``clocks`` 16 of 16: clock-pin slew 44.0 ps at TT, clock skew 71.5 ps, port skew 39.8 ps.
+- ``rtl``: 903 of 14,676 registers differ from the RTL or have no partner (163 differ, among them
+  the lanes' carry-save product registers and ``u_regbank.hrdata``; 740 unmatched), and the write
+  enables of the eight sample-memory macros differ; ``equiv`` (final against synthesized) passes 6
+  of 6 and ``gatesim`` passes 24 of 24 on the synthesized and the final netlist. The cause is not
+  found yet.
+- ``bench`` 16 of 16, ``coverage`` 99.5% of lines and 99.0% of branches, ``mutants`` 30 of 30 and
+  17 of 20 (control survivors 96, 101 and 104), ``crossings`` 9 of 9, ``equiv`` 6 of 6.
+- Size: 99,104 cells synthesized (91,106 logic), 103,834 placed, 14,450 um2 of cells, 53.81% of
+  the core with the macros; 555,314 um of wire and 1,027,262 vias.
+
+The open items stand in ``signoff/pending``; ``runs/signoff.csv`` holds the recorded figures.
 
 The project's own checks
 ------------------------

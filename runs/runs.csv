@@ -14,3 +14,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 08_port_logic,3_5_place_dp,-0.075,-0.2,-0.003,,,13862,101015
 08_port_logic,3_6_place_repaired,0.000,0.000,,,,13863,101016
 10_project_scripts,3_6_place_repaired,,,,,,,
+11_first_full_pass,4_1_cts,0.000,0.000,0.0097,,,,
+11_first_full_pass,5_1_grt,0.003,,0.010,0,,,
+11_first_full_pass,6_final (sign-off before the ECO),0.0058,0,-0.0065,0,174,14450,103834
+11_first_full_pass,6_final (sign-off after the ECO),0.0061,0,0.0030,0,174,14450,103834

@@ -1,0 +1,21 @@
+name,figure,value
+che,bench_latency_cycles,149
+che,bench_minislot_cycles,256
+che,bench_one_row_latency_cycles,148
+che,bench_rate_16x3_cycles,48
+che,bench_rate_16x4_cycles,64
+che,bench_rate_16x5_cycles,80
+che,bench_rate_16x6_cycles,96
+che,cell_area_um2,14450.3
+che,core_area_um2,40180.9
+che,die_area_um2,42989
+che,excepted_endpoints,606
+che,exceptions,15
+che,hold_slack_ns,0.003001
+che,max_delays_ns,0.94118
+che,period_ns,0.94118
+che,power_mw,77.275
+che,setup_slack_ns,0.006114
+che,synth_cells,99104
+che,timed_endpoints,61400
+che,wire_length_um,555314
