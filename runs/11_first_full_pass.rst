@@ -280,7 +280,8 @@ All ran inside ``make -k -j 4 signoff`` on the final layout:
   corners) on the extracted parasitics.
 - ``scripts/check_cells``: 103,785 cells, 3.01% SLVT; utilization 53.81% in the final layout and
   52.35% at the floorplan.
-- ``scripts/check_no_256x128``: 29 netlists, DEF and databases, none names the withdrawn macro.
+- ``scripts/check_no_256x128``: 64 netlists, DEF and databases of the build folder, none names the
+  withdrawn macro.
 
 ``make test-checks`` (1 min 5 s) showed each check failing on its bad input: a clock tree with a
 leaf buffer swapped for a weak one (``clock_slew: over func slow clkbuf_4_10__f_hclk/Y rise 102.6

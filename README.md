@@ -39,7 +39,7 @@ are from the same run.
 | throughput | one 256-sample minislot every 256 cycles at two lanes | `minislot_cycles` 256 | bench `workload` |
 | latency | at most 180 cycles | `latency_cycles` 149 (last ms beat to first dec beat, full size); 148 for a one-row minislot | bench `latency` |
 | sustained rates | L/2 samples per cycle | 16 x 3, 16 x 4, 16 x 5, 16 x 6 at one row per frame (48, 64, 80, 96 cycles) | bench `rates` |
-| memories | ten `fakeram_256x64`, no `fakeram_256x128` | ten placed; `scripts/check_no_256x128` passes on 29 netlists and databases | run 11 |
+| memories | ten `fakeram_256x64`, no `fakeram_256x128` | ten placed; `scripts/check_no_256x128` passes on 64 netlists, DEF and databases | run 11 |
 | size | about 50,000 cells (plan estimate); limit file 100,000 | 99,104 cells synthesized (91,106 logic); 103,834 placed in the final layout, 6,643 of them hold buffers | run 11 |
 | utilization | 52%, cells and macro LEF area over the core, 2:1 | 52.35% at the floorplan, 53.81% in the final layout; die 293.22 x 146.61 um | run 11, `scripts/check_cells` |
 | SLVT share | at most 25% of cells | 3.01% | run 11, `scripts/check_cells` |
