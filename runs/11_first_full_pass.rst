@@ -294,3 +294,10 @@ Layout
 ``runs/che_final.png`` shows the routed layout (signal wiring on M2 to M7, M9 straps and pins; the
 macros along the south edge), from ``make picture PICTURE_ODB=.../6_final.odb
 PICTURE_PNG=runs/che_final.png PICTURE_ROUTED=1``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 10ae4c5 with an empty HOME: ``model``, ``unit``, ``bench``
+(the sign-off command's bench, mutants and coverage), ``place``, ``early`` and ``test`` passed,
+6 passed and 0 failed, in 24 min 27 s.
