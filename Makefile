@@ -21,7 +21,10 @@ RTL_FILES ?= $(shell $(PYTHON) flow/design_files.py design.json)
 # DFFHQx4 has no scan twin, and the flops stay LVT, so timing repair may not swap them to RVT or SLVT.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs one step at a time. Under make -j its goals (do-3_4_place_resized do-3_5_place_dp)
+# would run side by side, and from an empty folder its copy of 2_1_floorplan.sdc has no rule until
+# the floorplan step has written that file.
+ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk PROJECT_DIR=$(PROJECT_DIR) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   RTL_FILES="$(RTL_FILES)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
