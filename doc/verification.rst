@@ -139,7 +139,110 @@ and 96 and 101 survive.
   that a minislot in flight uses.
 
 The sign-off command replaces a mutant that it proves equivalent, and it replaced neither 96 nor
-101, so both stay survivors in its figures. The two arguments above are not proved by a tool.
+101, so both stay survivors in its figures. ``make mutant-proofs`` proves the argument for 101 in
+full, and the one for 96 in full under three premises that are checked only to a bounded depth.
+
+Proofs of mutants 96 and 101
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/prove`` writes each mutant into the build folder as a copy of its module, renamed
+with ``_mutant``, in which the register is moved into a block of its own whose condition is
+``1'b1``. The script fails if the line that the draw names no longer holds that condition and
+register. A harness puts the original and the mutant side by side on the same inputs and asserts
+their outputs equal in every cycle, valid or not. SymbiYosys runs the proofs on this model:
+
+- Each clock gate is the kit cell's latch and AND gate (``tests/formal/ICGx1_ASAP7_75t_L.sv``),
+  and ``formalff -declockgate`` turns it into an enable on the ungated clock. Register arrays are
+  mapped to flops first, and the script fails if a latch is left.
+- The RTL's own assertions are left out. An undefined value, such as a read past the end of an
+  array, is zero in both copies.
+- Both copies start from the same state, which is otherwise free. Every register of the mutant
+  copy outside a listed chain is read from its partner in the original and asserted equal to it in
+  every cycle. The proof of those assertions makes the substitution sound, and it leaves the
+  solver only the chain that the mutant can change. The harness states an invariant for each
+  register of the chain.
+
+For 101 the scope is the sequencer with lane 1 and slicer 1, because the lane tag
+(``second_tag``) leaves the sequencer and comes back as ``second_decision_tag``. The chain is
+``second_read_tail``, ``second_window_tail`` and the tag registers of the sequencer, the lane and
+the slicer. Its invariants are the argument above: the tails differ only when the present phase
+is not 0 or ``second_read_valid`` is 0, ``second_window_tail`` only when ``second_window`` is 0,
+and each tag only in its present bit (5) and only while the valid bit beside it is 0.
+
+For 96 the scope is the coefficient generator, and the harness assumes three premises on its
+inputs. A monitor calls a minislot open from an estimate that is not its last (``estimate_last``
+0) to the next estimate, and closes it on a core reset.
+
+- ``in_order``: an estimate of a subcarrier other than 0 comes only while a minislot is open.
+- ``fields_held``: while a minislot is open, ``estimate_copy`` and ``estimate_channel`` keep the
+  values of its last estimate in every cycle without an estimate.
+- ``enables_held``: while a minislot is open, ``CHAN_EN`` of its copy keeps its value.
+
+The invariants are that both copies of ``center_pass`` hold the inverted enable of the open
+minislot's channel, and that the copies agree whenever the deferred step reads the register.
+``tests/formal/premises_096.sv`` asserts the same premises on the outputs of the configuration
+crossing, the sequencer, the re-estimator and the generator together, from a free state reset in
+the first cycle. The host side of the crossing runs on the core clock there, and the synchronized
+load request and the load set are cut free, so a load can arrive in any cycle. This check is
+bounded. An attempt with ``abc pdr`` on the sequencer and the re-estimator alone, for the first two
+premises, did not converge in 40 minutes and is not part of the target.
+
+Each check has a bad case that must fail, and the target fails if any proof or bad case ends
+otherwise, or times out (30 minutes each). The figures below are from one run of ``make
+mutant-proofs`` on commit 98664a8, one process at a time, 393 s in all. The proofs are on the RTL,
+not on a netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine
+     - result
+     - time
+   * - ``mutant_101``
+     - smtbmc z3, k-induction, depth 1
+     - PASS, full proof
+     - 13 s
+   * - ``mutant_101_second_tag``: the lane tag compared as an output
+     - smtbmc z3, BMC, depth 8
+     - FAIL at step 3, as expected
+     - 110 s
+   * - ``mutant_096``: premises assumed
+     - smtbmc z3, k-induction, depth 1
+     - PASS, full proof under the premises
+     - 16 s
+   * - ``mutant_096_fields_free``: ``fields_held`` dropped
+     - abc bmc3, depth 32
+     - FAIL at step 3 (``flags_1`` differs), as expected
+     - 15 s
+   * - ``premises_096``
+     - abc bmc3, depth 64
+     - PASS, bounded: no violation in 64 cycles after a reset
+     - 132 s
+   * - ``premises_096_reach``: asserts that no estimate finds its minislot open
+     - abc bmc3, depth 64
+     - FAIL at step 50, as expected, so the depth covers such estimates
+     - 31 s
+   * - ``premises_096_last_subcarrier``: every sample marked as its minislot's last subcarrier
+     - abc bmc3, depth 64
+     - FAIL on ``in_order`` at step 50, as expected
+     - 31 s
+   * - ``premises_096_live_copy``: the re-estimate copy taken from ``cfg_current``
+     - abc bmc3, depth 64
+     - FAIL on ``fields_held`` at step 51, as expected
+     - 29 s
+   * - ``premises_096_unguarded_load``: a load that ignores the copy's users
+     - abc bmc3, depth 64
+     - FAIL on ``enables_held`` at step 50, as expected
+     - 13 s
+
+Mutant 101 is therefore equivalent: for any inputs, from any state that both copies share, every
+output of the sequencer except the lane tag is the same in every cycle, and the tag differs only in
+a bit that no valid decision carries. Mutant 96 changes no output of the generator while its
+inputs keep the three premises, and the premises hold for the first 64 cycles after a reset, which
+covers the first estimates of the first minislots and loads in flight, but not a long run of
+traffic. Mutant 96 stays a survivor whose argument rests on that bounded check. Neither proof
+changes the sign-off command's figures, which count both as survivors.
 
 Not covered by the bench
 ------------------------

@@ -149,8 +149,9 @@ The flow's set-up step builds the memory list from the installed platform withou
   run on commit 4bd56d8 (see Status).
 - The ECO's detailed routing runs at a clip of 14 gcells, because at the router's default clip an
   ECO on this design needs more than 30 GB; it calls the router's internal step command.
-- Two control mutants survive; `doc/verification.rst` argues why they change no port behaviour,
-  which no tool has proved.
+- Two control mutants survive in the sign-off command's figures. `make mutant-proofs` proves 101
+  equivalent, and 96 equivalent under three premises on the coefficient generator's inputs, which
+  are checked only for 64 cycles after a reset (`doc/verification.rst`, Mutants).
 - The Liberty models are optimistic against the block's own sign-off timing, by up to 66.8 ps at SS
   in run 18, because `write_timing_model` leaves out the derates (`doc/integration.rst`).
 - The four-state run simulates the RTL after Yosys has turned it into plain Verilog, because Icarus
