@@ -54,7 +54,9 @@ module mutant_101 (
   // INVARIANTS
   // The tails differ only after an edge outside phase 3, and such an edge that leads to phase 0
   // is a reset, which clears second_read_valid. From there a differing tail reaches only the
-  // present bit (5) of the tags, and only with a cleared valid bit.
+  // present bit (5) of the tags, and only with a cleared valid bit. The bad case with the tail
+  // loaded in phase 2 drops them, so that it fails on what the sequencer sends.
+`ifndef DROP_INVARIANTS
   always_comb begin
     read_tail: assert (u_original.g_sequencer.u_sequencer.second_read_tail == u_mutant.g_sequencer.u_sequencer.second_read_tail
                        || u_original.g_sequencer.u_sequencer.phase != 2'd0
@@ -89,6 +91,7 @@ module mutant_101 (
     decision_present: assert (u_original.u_slicer1.decision_tag[5] == u_mutant.u_slicer1.decision_tag[5]
                               || !u_original.u_slicer1.decision_valid);
   end
+`endif
 
   // The lane tag is an output of the sequencer alone, and differs after a reset. The bad case
   // compares it to show that the miter sees that difference.
