@@ -167,7 +167,9 @@ For 101 the scope is the sequencer with lane 1 and slicer 1, because the lane ta
 ``second_read_tail``, ``second_window_tail`` and the tag registers of the sequencer, the lane and
 the slicer. Its invariants are the argument above: the tails differ only when the present phase
 is not 0 or ``second_read_valid`` is 0, ``second_window_tail`` only when ``second_window`` is 0,
-and each tag only in its present bit (5) and only while the valid bit beside it is 0.
+and each tag only in its present bit (5) and only while the valid bit beside it is 0. One bad
+case compares the lane tag as an output, which differs after a reset. The other loads the tail in
+phase 2 instead of in every cycle, a mutant of the same register that changes ``dec_beat``.
 
 For 96 the scope is the coefficient generator, and the harness assumes three premises on its
 inputs. A monitor calls a minislot open from an estimate that is not its last (``estimate_last``
@@ -189,7 +191,7 @@ premises, did not converge in 40 minutes and is not part of the target.
 
 Each check has a bad case that must fail, and the target fails if any proof or bad case ends
 otherwise, or times out (30 minutes each). The figures below are from one run of ``make
-mutant-proofs`` on commit 98664a8, one process at a time, 393 s in all. The proofs are on the RTL,
+mutant-proofs`` on commit 25f6f2b, one process at a time, 450 s in all. The proofs are on the RTL,
 not on a netlist.
 
 .. list-table::
@@ -206,31 +208,35 @@ not on a netlist.
    * - ``mutant_101_second_tag``: the lane tag compared as an output
      - smtbmc z3, BMC, depth 8
      - FAIL at step 3, as expected
-     - 110 s
+     - 119 s
+   * - ``mutant_101_phase_2``: the tail loaded in phase 2 instead, invariants dropped
+     - abc bmc3, depth 24
+     - FAIL at step 10 (``dec_beat`` differs), as expected
+     - 29 s
    * - ``mutant_096``: premises assumed
      - smtbmc z3, k-induction, depth 1
      - PASS, full proof under the premises
-     - 16 s
+     - 17 s
    * - ``mutant_096_fields_free``: ``fields_held`` dropped
      - abc bmc3, depth 32
      - FAIL at step 3 (``flags_1`` differs), as expected
-     - 15 s
+     - 19 s
    * - ``premises_096``
      - abc bmc3, depth 64
      - PASS, bounded: no violation in 64 cycles after a reset
-     - 132 s
+     - 146 s
    * - ``premises_096_reach``: asserts that no estimate finds its minislot open
      - abc bmc3, depth 64
      - FAIL at step 50, as expected, so the depth covers such estimates
-     - 31 s
+     - 27 s
    * - ``premises_096_last_subcarrier``: every sample marked as its minislot's last subcarrier
      - abc bmc3, depth 64
      - FAIL on ``in_order`` at step 50, as expected
-     - 31 s
+     - 35 s
    * - ``premises_096_live_copy``: the re-estimate copy taken from ``cfg_current``
      - abc bmc3, depth 64
      - FAIL on ``fields_held`` at step 51, as expected
-     - 29 s
+     - 32 s
    * - ``premises_096_unguarded_load``: a load that ignores the copy's users
      - abc bmc3, depth 64
      - FAIL on ``enables_held`` at step 50, as expected
