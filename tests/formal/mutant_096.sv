@@ -32,13 +32,11 @@ module mutant_096 (
   // START STATE
   // Both copies start from the same state, which is otherwise free. The proof script adds the
   // assumptions for the first cycle.
-`ifdef EQUAL_START
   (* keep *) logic first_cycle = 1'b1;
 
   always_ff @(posedge clk) begin
     first_cycle <= 1'b0;
   end
-`endif
 
   // PREMISES
   // An estimate that is not the last of its minislot leaves the minislot open until the next

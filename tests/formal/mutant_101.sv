@@ -43,13 +43,11 @@ module mutant_101 (
   // START STATE
   // Both copies start from the same state, which is otherwise free. The proof script adds the
   // assumptions for the first cycle.
-`ifdef EQUAL_START
   (* keep *) logic first_cycle = 1'b1;
 
   always_ff @(posedge clk) begin
     first_cycle <= 1'b0;
   end
-`endif
 
   // INVARIANTS
   // The tails differ only after an edge outside phase 3, and such an edge that leads to phase 0
