@@ -191,7 +191,7 @@ premises, did not converge in 40 minutes and is not part of the target.
 
 Each check has a bad case that must fail, and the target fails if any proof or bad case ends
 otherwise, or times out (30 minutes each). The figures below are from one run of ``make
-mutant-proofs`` on commit 25f6f2b, one process at a time, 450 s in all. The proofs are on the RTL,
+mutant-proofs`` on commit 33ca3e0, one process at a time, 410 s in all. The proofs are on the RTL,
 not on a netlist.
 
 .. list-table::
@@ -204,39 +204,39 @@ not on a netlist.
    * - ``mutant_101``
      - smtbmc z3, k-induction, depth 1
      - PASS, full proof
-     - 13 s
+     - 10 s
    * - ``mutant_101_second_tag``: the lane tag compared as an output
      - smtbmc z3, BMC, depth 8
      - FAIL at step 3, as expected
-     - 119 s
+     - 115 s
    * - ``mutant_101_phase_2``: the tail loaded in phase 2 instead, invariants dropped
      - abc bmc3, depth 24
      - FAIL at step 10 (``dec_beat`` differs), as expected
-     - 29 s
+     - 25 s
    * - ``mutant_096``: premises assumed
      - smtbmc z3, k-induction, depth 1
      - PASS, full proof under the premises
-     - 17 s
+     - 16 s
    * - ``mutant_096_fields_free``: ``fields_held`` dropped
      - abc bmc3, depth 32
      - FAIL at step 3 (``flags_1`` differs), as expected
-     - 19 s
+     - 15 s
    * - ``premises_096``
      - abc bmc3, depth 64
      - PASS, bounded: no violation in 64 cycles after a reset
-     - 146 s
+     - 125 s
    * - ``premises_096_reach``: asserts that no estimate finds its minislot open
      - abc bmc3, depth 64
      - FAIL at step 50, as expected, so the depth covers such estimates
-     - 27 s
+     - 30 s
    * - ``premises_096_last_subcarrier``: every sample marked as its minislot's last subcarrier
      - abc bmc3, depth 64
      - FAIL on ``in_order`` at step 50, as expected
-     - 35 s
+     - 34 s
    * - ``premises_096_live_copy``: the re-estimate copy taken from ``cfg_current``
      - abc bmc3, depth 64
      - FAIL on ``fields_held`` at step 51, as expected
-     - 32 s
+     - 28 s
    * - ``premises_096_unguarded_load``: a load that ignores the copy's users
      - abc bmc3, depth 64
      - FAIL on ``enables_held`` at step 50, as expected

@@ -36,10 +36,10 @@ every cycle, so the tag invariants state that only bit 5 may differ.
 
 .. code-block:: text
 
-   SBY  3:49:46 [mutant_101] summary: successful proof by k-induction.
-   SBY  3:51:45 [mutant_101_second_tag] summary:   failed assertion mutant_101.second_tag_equal
-        at tests/formal/mutant_101.sv:100.5-100.73 step 3
-   SBY  3:52:31 [mutant_096] summary: successful proof by k-induction.
+   SBY  3:58:39 [mutant_101] summary: successful proof by k-induction.
+   SBY  4:00:34 [mutant_101_second_tag] summary:   failed assertion mutant_101.second_tag_equal
+        at tests/formal/mutant_101.sv:98.5-98.73 step 3
+   SBY  4:01:15 [mutant_096] summary: successful proof by k-induction.
 
 Premises of 96
 --------------
@@ -67,17 +67,17 @@ own fault.
      - proved equivalent under three premises, which hold for 64 cycles after a reset
 
 The lines above and the figures in ``doc/verification.rst`` (Mutants) are from one run of ``make
-mutant-proofs`` on commit 25f6f2b, which ended 10 of 10 as expected in 450 s. Loaded in phase 2
+mutant-proofs`` on commit 33ca3e0, which ended 10 of 10 as expected in 410 s. Loaded in phase 2
 instead of in every cycle, the same register changes ``dec_beat`` at step 10, which shows that the
 harness of 101 sees a mutant of that register that does change an output.
 
 .. code-block:: text
 
-   SBY  3:55:16 [premises_096] summary: engine_0 (abc bmc3) returned PASS
-   SBY  3:57:03 [premises_096_unguarded_load] summary:   failed assertion premises_096.enables_held
+   SBY  4:03:35 [premises_096] summary: engine_0 (abc bmc3) returned PASS
+   SBY  4:05:19 [premises_096_unguarded_load] summary:   failed assertion premises_096.enables_held
         at premises_096.sv:220.7-220.69 step 50
    mutant_proofs: PASS, 10 of 10 as expected
 
 Not done: an unbounded proof of the premises of 96, and any run of the sign-off command, whose
 mutant figures (30 of 30 and 18 of 20, run 18) still count both mutants as survivors. CI is
-unchanged, because the target takes seven and a half minutes.
+unchanged, because the target takes about seven minutes.
