@@ -33,7 +33,7 @@ SLOW_LIBS = $$($(ORFS) print-SLOW_LIB_FILES | sed -n "s/^SLOW_LIB_FILES: //p")
 
 .PHONY: setup synth floorplan place repair cts grt route eco finish signoff signoff-run scan-shift-final check-no-256x128-final placed-timing check-place check-floorplan check-no-256x128 \
   cell-count power-sources ir-estimate early picture picture-units test clean ci unit four-state scan-shift scan-shift-broken worst-paths \
-  mutant-proofs
+  proofs mutant-proofs
 
 # SET-UP
 setup: $(WORK_HOME)/memories.mk
@@ -179,10 +179,13 @@ check-no-256x128:
 four-state:
 	scripts/four_state_reset
 
-# Proofs that control mutants 96 and 101 of the sign-off draw change no output, each with a bad case
-# that must fail. They run outside CI.
-mutant-proofs:
+# Proofs that control mutants 96 and 101 of the sign-off draw change no output, and that the
+# response flops on hresetn resolve alike at its release. Each has a bad case that must fail. They
+# take about seven minutes, so they run outside CI.
+proofs:
 	tests/formal/prove
+
+mutant-proofs: proofs
 
 # A gate-level run on the stitched placed netlist, about 17 minutes in Icarus.
 scan-shift:
