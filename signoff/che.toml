@@ -67,7 +67,7 @@ scheme = "other"
 from = ["hresetn"]
 to = ["u_regbank.hreadyout*", "u_regbank.hresp*"]
 modes = ["func"]
-reason = "the two response flops of the register bank take hresetn from its pin, so that hreadyout and hresp are idle from the first hclk edge of a bus reset (AHB-Lite, section on reset); they can resolve late only at the assertion, while the bus is in reset, because the master drives IDLE while hresetn is low and both next values are then the same at the release"
+reason = "the two response flops of the register bank take hresetn from its pin, so that hreadyout and hresp are idle from the first hclk edge of a bus reset (AHB-Lite, section on reset); they can resolve late only at the assertion edge, and make proofs (reset_release, abc pdr, unbounded) proves that they hold 1 and OKAY after every later edge of the reset and after the release edge whichever value they take there, given that the master drives IDLE after an edge where it takes hresetn low and that hresetn stays low for at least 4 hclk cycles (interface specification, Resets)"
 
 [[crossing]]
 scheme = "reset"
