@@ -181,7 +181,7 @@ four-state:
 
 # Proofs that control mutants 96 and 101 of the sign-off draw change no output, and that the
 # response flops on hresetn resolve alike at its release. Each has a bad case that must fail. They
-# take about seven minutes, so they run outside CI.
+# take about eight minutes, so they run outside CI.
 proofs:
 	tests/formal/prove
 

@@ -250,6 +250,74 @@ covers the first estimates of the first minislots and loads in flight, but not a
 traffic. Mutant 96 stays a survivor whose argument rests on that bounded check. Neither proof
 changes the sign-off command's figures, which count both as survivors.
 
+Response flops at a bus reset
+-----------------------------
+
+The two response flops of the register bank (``ready_q`` and ``resp_q``, which drive
+``hreadyout`` and ``hresp``) take ``hresetn`` straight from its pin, so they sample an
+unsynchronized input at the edges where it changes. ``make proofs`` checks the claim that the
+sign-off configuration makes for them. ``tests/formal/reset_release.sv`` holds ``che_regbank``
+and the host reset synchronizer, connected as in ``che``, with ``test_mode`` at 0.
+
+The harness gives the pin one of four states at each ``hclk`` edge: high, low, falling or rising.
+At a falling or rising edge each reader of the pin takes 0 or 1 on its own. The readers are the
+synchronizer's first flop, the two response flops (one shared sample) and the master. At every
+other edge they all take the settled value. The design starts from any state with the pin high,
+and every other input is free, ``hready`` and the core side of the crossing included. Two
+premises are assumed:
+
+- ``master_idle``: a master that took the pin low at an edge drives ``htrans`` IDLE in the next
+  cycle (AMBA 3 AHB-Lite Protocol Specification, section on reset, and the interface
+  specification, Resets).
+- ``pin_low``: every reset has at least three settled low edges between its falling and rising
+  edges. A pulse of the specification's minimum, 4 ``hclk`` cycles, whose fall and rise both land
+  on an edge leaves exactly three.
+
+The assertions are:
+
+- ``idle_in_reset``: after every settled low edge, ``hreadyout`` is 1 and ``hresp`` is OKAY.
+- ``idle_at_release``: after the rising edge, ``hreadyout`` is 1 and ``hresp`` is OKAY, whichever
+  value the response flops took there.
+
+At the release both values of the sample therefore lead to the same next state, so the flops
+cannot resolve late there. Each flop's own next value is the same for both values, so it does not
+matter that the harness gives them one sample. At the falling edge nothing is asserted. The flops
+may take either their reset value or their normal next value there, and from the next edge on
+they hold 1 and OKAY until the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine
+     - result
+   * - ``reset_release``
+     - abc pdr
+     - PASS, unbounded
+   * - ``reset_release_induction``
+     - smtbmc z3, k-induction, depth 3
+     - PASS, unbounded
+   * - ``reset_release_reach``: asserts that no release edge is reached
+     - smtbmc z3, BMC, depth 12
+     - FAIL at step 5, as expected, so the premises admit a release
+   * - ``reset_release_busy_master``: ``master_idle`` dropped
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 5, as expected
+   * - ``reset_release_short``: one settled low edge, a reset of 2 cycles
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 3, as expected
+   * - ``reset_release_bypass``: ``test_mode`` at 1, so the synchronizer is bypassed
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 5, as expected
+   * - ``reset_release_no_pin``: the response flops without the pin
+     - abc pdr
+     - FAIL on ``idle_in_reset`` at step 2, as expected
+
+Each check takes about 1 s (commit 9c603b1). A run outside the target with two settled low edges,
+a reset of 3 cycles, also passed, so the specification's minimum has one cycle of margin. The
+proof is on the RTL. A hazard in the gate-level logic in front of the two flops, while the pin changes, is not
+covered, and neither is test mode.
+
 Not covered by the bench
 ------------------------
 
