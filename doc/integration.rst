@@ -208,7 +208,10 @@ during either reset.
 
 The two response flops of the AHB-Lite slave also take ``hresetn`` straight from the pin, so that
 ``hreadyout`` and ``hresp`` are idle from the first ``hclk`` edge after the pin falls. Until that
-edge they keep their value, which stands in ``signoff/pending``.
+edge they keep their value, which stands in ``signoff/pending``. The master must drive
+``htrans`` IDLE from the edge after ``hresetn`` falls until the release, as AHB-Lite asks. The
+proof that the two flops cannot resolve late at the release (``make proofs``, ``reset_release``)
+rests on that, and on a low time of at least the minimum above.
 
 The interface specification (Resets) gives what each reset clears. The reset pins are timed as
 asynchronous inputs: from the pin to every register they reach within one ``clk_core`` period
