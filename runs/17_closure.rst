@@ -192,6 +192,8 @@ report and GDS):
 
 Hold at FF is +1.0 ps, the thinnest margin of the run. Not run: a single ``make signoff`` from an
 empty build folder on this commit; the flow was built stage by stage as described above.
+Run 22 (``runs/22_clean_checkout.rst``) later ran it on commit 3c9ba4e and rebuilt the same
+databases.
 
 Worst paths of run 18 (``make worst-paths``), mode func:
 

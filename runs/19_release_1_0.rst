@@ -7,6 +7,8 @@ Release 1.0 of ``che`` is the layout of run 18 (``runs/17_closure.rst``), built 
 the final report and GDS. The flow had been built from synthesis in the same build folder, stage
 by stage, as that record says; a single ``make signoff`` from an empty build folder was not run
 for this release.
+Run 22 (``runs/22_clean_checkout.rst``) later ran it on commit 3c9ba4e and rebuilt the same
+databases.
 
 Hand-off views
 --------------

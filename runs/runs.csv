@@ -29,3 +29,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 17_closure,6_final (sign-off run 17),0.0100,0,-0.0129,0,0,14209,100271
 18_closure_eco,6_final (sign-off run 18, SIGNOFF PASS),0.0100,0,0.0010,0,0,14225,100497
 19_release_1_0,6_final (signoff --release, SIGNOFF PASS),0.0100,0,0.0010,0,0,14225,100497
+20_mutant_proofs,rtl (make proofs),,,,,,,
+21_reset_crossing_proof,rtl (make proofs),,,,,,,
+22_clean_checkout,6_final (make signoff from an empty build folder; SIGNOFF PASS; databases equal to run 18),0.0100,0,0.0010,0,0,14225,100497

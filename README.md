@@ -21,12 +21,12 @@ is `runs/che_final.png`.
 
 ## Status
 
-The block is **signed off**: run 18 (`runs/17_closure.rst`) ran `make -k -j 4 signoff` on commit
-4bd56d8, and the sign-off command's verdict was `SIGNOFF PASS che: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, with the project's own checks passing
-(`make signoff` exit 0). The flow was built from synthesis to GDS in a build folder whose earlier
-results had been deleted, stage by stage, and the ECO stage was run again after each of its fixes
-(`runs/17_closure.rst`); a single `make signoff` from an empty build folder has not been run on this commit.
+The block is **signed off**: run 22 (`runs/22_clean_checkout.rst`) ran `make -k -j 4 signoff` on
+a fresh clone of commit 3c9ba4e with an empty build folder, and the sign-off command's verdict was
+`SIGNOFF PASS che: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+with the project's own checks passing (`make signoff` exit 0, 2 h 31 min). Its databases, from
+placement to the final layout, are the same files as those of run 18 (`runs/17_closure.rst`,
+commit 4bd56d8), and its figures are run 18's, so the table below cites run 18.
 This layout is release 1.0 (`runs/19_release_1_0.rst`), with the hand-off views below.
 `signoff run --release` on it also passed (29 checks). `signoff/pending` holds two items of the project's own that the command does not judge (the
 clock tree's group spread against the plan's target, and the AHB-Lite response in the first
@@ -54,7 +54,7 @@ slicers 12%. The design plan gives the table by unit (Planned size). The frozen 
 ## Targets and measured results
 
 Layout figures are from the sign-off command's run in run 18 on commit 4bd56d8, with extracted
-parasitics; slack is the worst over both modes. Bench, mutant and coverage figures are from the
+parasitics, and run 22 on commit 3c9ba4e gave the same figures from an empty build folder; slack is the worst over both modes. Bench, mutant and coverage figures are from the
 same run.
 
 | target | specification | measured | source |
@@ -119,8 +119,9 @@ its inputs changes), `make signoff` (the level from a clean checkout to GDS, the
 command on every group and the project's own checks, best as `make -k -j 4 signoff`), `make unit`,
 `make test` and `make test-checks` (each project check on its bad input), `make cell-count`,
 `make picture`, `make picture-units` (the picture above), `make ir-estimate` (the flow's drop
-analysis on a database, to judge a grid before routing), `make handoff` and `make test-views`, and
-`make worst-paths` (the ten worst setup
+analysis on a database, to judge a grid before routing), `make handoff` and `make test-views`,
+`make proofs` (SymbiYosys proofs of the two surviving control mutants and of the response flops
+at a bus reset, about 8 minutes, outside CI), and `make worst-paths` (the ten worst setup
 endpoints at SS and hold endpoints at FF of the last sign-off run in each mode, with their start and
 end units, as tables for a run record).
 
@@ -145,11 +146,9 @@ The flow's set-up step builds the memory list from the installed platform withou
   ECO mends the input-port hold paths that this leaves (228 buffers). Hold at FF is +1.0 ps.
 - `signoff/pending`, `ahb_reset_first_edge`: `hreadyout` and `hresp` keep their value from the
   fall of `hresetn` to the first `hclk` edge, against the AHB-Lite rule on reset.
-- The single `make signoff` from an empty build folder, which the release asks for, has not been
-  run on commit 4bd56d8 (see Status).
 - The ECO's detailed routing runs at a clip of 14 gcells, because at the router's default clip an
   ECO on this design needs more than 30 GB; it calls the router's internal step command.
-- Two control mutants survive in the sign-off command's figures. `make mutant-proofs` proves 101
+- Two control mutants survive in the sign-off command's figures. `make proofs` proves 101
   equivalent, and 96 equivalent under three premises on the coefficient generator's inputs, which
   are checked only for 64 cycles after a reset (`doc/verification.rst`, Mutants).
 - The Liberty models are optimistic against the block's own sign-off timing, by up to 66.8 ps at SS
