@@ -105,3 +105,12 @@ the sign-off report, 108 are equal to run 18's. The other is the RTL simulation'
 
 The run confirms that the committed files rebuild the signed-off layout at the pinned thread
 counts (8 for the flow, 12 for detailed routing). It was not repeated at other counts.
+
+Hand-off views
+--------------
+
+``make handoff`` in the same build folder took 6 min 23 s at four jobs, beside a CI run on the
+machine. ``scripts/check_views`` passed with the figures of release 1.0 (708 ports, 1,992 arcs at
+SS, models optimistic by up to 66.8 ps at SS against sign-off), and ``scripts/check_no_256x128``
+read the ten views. The three Liberty models and the LEF are the same files as those of release
+1.0 (``runs/19_release_1_0.rst``).
