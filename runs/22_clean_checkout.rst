@@ -114,3 +114,10 @@ machine. ``scripts/check_views`` passed with the figures of release 1.0 (708 por
 SS, models optimistic by up to 66.8 ps at SS against sign-off), and ``scripts/check_no_256x128``
 read the ten views. The three Liberty models and the LEF are the same files as those of release
 1.0 (``runs/19_release_1_0.rst``).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 7a61b06, with an empty HOME, passed 6 of 6 in 30 min 37 s
+(model 2 s, unit 79 s, bench 453 s, place 1,108 s, early 122 s, test 73 s), beside ``make
+handoff``. The commits after it change only this record and the README.
