@@ -26,7 +26,7 @@ a fresh clone of commit 3c9ba4e with an empty build folder, and the sign-off com
 `SIGNOFF PASS che: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
 with the project's own checks passing (`make signoff` exit 0, 2 h 31 min). Its databases, from
 placement to the final layout, are the same files as those of run 18 (`runs/17_closure.rst`,
-commit 4bd56d8), and its figures are run 18's, so the table below cites run 18.
+commit 4bd56d8), and its figures equal run 18's. The table below names run 22.
 This layout is release 1.0 (`runs/19_release_1_0.rst`), with the hand-off views below.
 `signoff run --release` on it also passed (29 checks). `signoff/pending` holds two items of the project's own that the command does not judge (the
 clock tree's group spread against the plan's target, and the AHB-Lite response in the first
@@ -53,36 +53,37 @@ slicers 12%. The design plan gives the table by unit (Planned size). The frozen 
 
 ## Targets and measured results
 
-Layout figures are from the sign-off command's run in run 18 on commit 4bd56d8, with extracted
-parasitics, and run 22 on commit 3c9ba4e gave the same figures from an empty build folder; slack is the worst over both modes. Bench, mutant and coverage figures are from the
-same run.
+Layout figures are from the sign-off command in run 22 on commit 3c9ba4e, one `make signoff` from
+an empty build folder, with extracted parasitics (run 18 on commit 4bd56d8 gave the same
+figures). Slack is the worst over both modes. Bench, mutant and coverage figures are from the same
+run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core | 1.0625 GHz (941.18 ps), setup at SS with 28 ps uncertainty and 5% derate | worst setup +10.0 ps at SS (TT +126.3, FF +173.9) in func; +532.8 ps at SS in shift | run 18, sign-off `slack` |
-| hold | 8 ps uncertainty, SS, TT and FF | worst hold +1.0 ps at FF (SS +3.3, TT +2.7), the same in both modes | run 18, sign-off `slack` |
-| hclk | 400 MHz, asynchronous | met in both modes | run 18 |
-| clock tree | clock-pin slew at most 60 ps (SDC) | 44.8 ps worst at TT (sign-off `clocks`); 57.0 ps worst at SS over every tree pin, both modes and three corners (`scripts/clock_slew`) | run 18 |
-| skew | port registers near the clock's mean arrival | port skew 45.4 ps, clock skew 71.2 ps; sign-off `clocks` passes 16 of 16 | run 18 |
+| clk_core | 1.0625 GHz (941.18 ps), setup at SS with 28 ps uncertainty and 5% derate | worst setup +10.0 ps at SS (TT +126.3, FF +173.9) in func; +532.8 ps at SS in shift | run 22, sign-off `slack` |
+| hold | 8 ps uncertainty, SS, TT and FF | worst hold +1.0 ps at FF (SS +3.3, TT +2.7), the same in both modes | run 22, sign-off `slack` |
+| hclk | 400 MHz, asynchronous | met in both modes | run 22 |
+| clock tree | clock-pin slew at most 60 ps (SDC) | 44.8 ps worst at TT (sign-off `clocks`); 57.0 ps worst at SS over every tree pin, both modes and three corners (`scripts/clock_slew`) | run 22 |
+| skew | port registers near the clock's mean arrival | port skew 45.4 ps, clock skew 71.2 ps; sign-off `clocks` passes 16 of 16 | run 22 |
 | throughput | one 256-sample minislot every 256 cycles at two lanes | `minislot_cycles` 256 | bench `workload` |
 | latency | at most 180 cycles | `latency_cycles` 149 (last ms beat to first dec beat, full size); 148 for a one-row minislot | bench `latency` |
 | sustained rates | L/2 samples per cycle | 16 x 3, 16 x 4, 16 x 5, 16 x 6 at one row per frame (48, 64, 80, 96 cycles) | bench `rates` |
-| memories | ten `fakeram_256x64`, no `fakeram_256x128` | ten placed; `scripts/check_no_256x128` reads 80 netlists, layouts, views and databases, none names it | run 18 |
-| size | about 100,000 cells planned (the specification's estimate of 50,000, corrected by run 01); logic cells at most 1.5 times that | 99,615 cells synthesized (91,360 logic); 100,497 placed in the final layout, 3,114 of them hold buffers (run 11: 6,643) | run 18, sign-off `size` |
-| utilization | 52%, cells and macro LEF area over the core, 2:1 | 52.49% at the floorplan, 53.25% in the final layout; die 293.22 x 146.61 um | run 18, `scripts/check_cells` |
-| SLVT share | at most 25% of cells | 3.31% (none in the clock tree) | run 18, `scripts/check_cells` |
-| routing | signals M2 to M7, power M8 and M9 | 561,131 um of wire, 1,023,652 vias, 0 router violations, no overflow at global route | run 18 |
-| DRC | no rule beyond a stock block's | 0 violations; 28,201 stock markers not judged | run 18, sign-off `drc` |
-| LVS | cells, opens, shorts, ports, wells | 7 of 7 pass | run 18, sign-off `lvs` |
-| antennas | | not applicable: the kit has no antenna rules; the flow's own check found none | run 18 |
-| power | 4 mW per macro for IR | 76.9 mW in all (macros 40.0, clock 9.2, leakage 1.4) at TT, the command's default power corner | run 18, sign-off `power` |
-| static IR drop | at most 3% per rail | VDD 1.47% (10.3 mV), VSS 2.23% (15.6 mV) | run 18, sign-off `ir` |
-| scan | full scan, 16 chains | chains 0 to 14 of 978 to 979 flops, chain 15 of 147 (hclk); every chain shifts with no wrong bit on the final netlist | run 18, `scripts/scan_shift` |
-| reset | no control output unknown after reset | passes in both release orders | run 18, `scripts/four_state_reset` |
-| equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (14,829 registers), gatesim 24 of 24 | run 18 |
-| port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns | constrained with `at_mean_arrival`; met | run 18 |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | run 18, sign-off `mutants` |
-| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | run 18, sign-off `coverage` |
+| memories | ten `fakeram_256x64`, no `fakeram_256x128` | ten placed; `scripts/check_no_256x128` reads 58 netlists, layouts and databases in `make signoff` and the ten hand-off views, none names it | run 22 |
+| size | about 100,000 cells planned (the specification's estimate of 50,000, corrected by run 01); logic cells at most 1.5 times that | 99,615 cells synthesized (91,360 logic); 100,497 placed in the final layout, 3,114 of them hold buffers (run 11: 6,643) | run 22, sign-off `size` |
+| utilization | 52%, cells and macro LEF area over the core, 2:1 | 52.49% at the floorplan, 53.25% in the final layout; die 293.22 x 146.61 um | run 22, `scripts/check_cells` |
+| SLVT share | at most 25% of cells | 3.31% (none in the clock tree) | run 22, `scripts/check_cells` |
+| routing | signals M2 to M7, power M8 and M9 | 561,131 um of wire, 1,023,652 vias, 0 router violations, no overflow at global route | run 22 |
+| DRC | no rule beyond a stock block's | 0 violations; 28,201 stock markers not judged | run 22, sign-off `drc` |
+| LVS | cells, opens, shorts, ports, wells | 7 of 7 pass | run 22, sign-off `lvs` |
+| antennas | | not applicable: the kit has no antenna rules; the flow's own check found none | run 22 |
+| power | 4 mW per macro for IR | 76.9 mW in all (macros 40.0, clock 9.2, leakage 1.4) at TT, the command's default power corner | run 22, sign-off `power` |
+| static IR drop | at most 3% per rail | VDD 1.47% (10.3 mV), VSS 2.23% (15.6 mV) | run 22, sign-off `ir` |
+| scan | full scan, 16 chains | chains 0 to 14 of 978 to 979 flops, chain 15 of 147 (hclk); every chain shifts with no wrong bit on the final netlist | run 22, `scripts/scan_shift` |
+| reset | no control output unknown after reset | passes in both release orders | run 22, `scripts/four_state_reset` |
+| equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (14,829 registers), gatesim 24 of 24 | run 22 |
+| port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns | constrained with `at_mean_arrival`; met | run 22 |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | run 22, sign-off `mutants` |
+| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | run 22, sign-off `coverage` |
 
 ## Hand-off views
 
