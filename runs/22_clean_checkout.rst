@@ -103,6 +103,10 @@ the sign-off report, 108 are equal to run 18's. The other is the RTL simulation'
      - 76.9 mW
      - 76.9 mW
 
+``make worst-paths`` on run 22's sign-off output prints the same tables as on run 18's, so the
+ten worst setup endpoints at SS and hold endpoints at FF are those listed in
+``runs/17_closure.rst``.
+
 The run confirms that the committed files rebuild the signed-off layout at the pinned thread
 counts (8 for the flow, 12 for detailed routing). It was not repeated at other counts.
 
