@@ -2,8 +2,8 @@ Sign-off from a clean checkout
 ==============================
 
 Runs 17 and 18 built the flow stage by stage in a kept build folder, deleting each stage's results
-before it ran again, so the closure issue's last step was still open: one ``make signoff`` on a
-fresh clone with an empty build folder. Run 22 is that run. It reproduces run 18 exactly.
+before it ran again. One ``make signoff`` on a fresh clone with an empty build folder had not been
+run. Run 22 is that run. It reproduces run 18 exactly.
 
 First attempt
 -------------
