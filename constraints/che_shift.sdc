@@ -1,7 +1,8 @@
 # MODE
-# Scan shift with the reset synchronizers bypassed and every clock gate open.
+# Test mode with the reset synchronizers bypassed. scan_en is left free, so that both the shift
+# (scan_en high, every clock gate open) and the capture cycle (scan_en low) are timed at the shift
+# clocks.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # CLOCKS
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -44,6 +45,14 @@ set_input_delay {*}$bus_edge -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$bus_edge -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$bus_edge -min 0 [get_ports {scan_out[15]}]
 
+# SCAN ENABLE
+# scan_en reaches the scan flops and clock gates of both domains, so it is timed against each
+# shift clock with the shift budget.
+set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_input_delay {*}$bus_edge -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$bus_edge -min 0 -add_delay [get_ports scan_en]
+
 # STREAM PORTS
 set core_inputs [get_ports {ms_valid ms_data[*] ms_desc[*] fc_valid fc_data[*] dec_ready rc_ready}]
 set core_outputs [get_ports {ms_ready fc_ready dec_valid dec_data[*] rc_valid rc_data[*]}]
@@ -59,11 +68,13 @@ set_output_delay {*}$bus_edge -max 3000 [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$bus_edge -min 0 [get_ports {hrdata[*] hreadyout hresp}]
 
 # CROSSINGS BETWEEN HCLK AND CLK_CORE
-# Shift never crosses, because each chain stays on its own clock. The functional crossings are
-# still timed at the shift clocks, so they keep the functional bound of one clk_core period.
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+# Shift never crosses, because each chain stays on its own clock. The functional crossings between
+# registers are still timed at the shift clocks, so they keep the functional bound of one clk_core
+# period. The bound starts at the registers and not at the clock, so that scan_en keeps the shift
+# budget on its way to the registers of the other clock.
+set_max_delay 941.18 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk_core]
 # Same bound for the paths back to the bus side.
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay 941.18 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks hclk]
 # A hold check between unrelated clocks has no meaning, and the synchronizers absorb any skew.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 # Likewise from the core side to the bus side.
