@@ -9,13 +9,13 @@ che,bench_rate_16x6_cycles,96
 che,cell_area_um2,14225
 che,core_area_um2,40180.9
 che,die_area_um2,42989
-che,excepted_endpoints,608
-che,exceptions,15
+che,excepted_endpoints,15446
+che,exceptions,14
 che,hold_slack_ns,0.001044
 che,max_delays_ns,0.94118
 che,period_ns,0.94118
 che,power_mw,76.8997
 che,setup_slack_ns,0.00999
 che,synth_cells,99615
-che,timed_endpoints,61388
+che,timed_endpoints,76226
 che,wire_length_um,561131
