@@ -16,9 +16,9 @@ read_db $::env(CHE_ODB)
 read_spef $::env(CHE_SPEF)
 
 # CONSTRAINTS
-# For the timing model the SDC is read without its driving cells and port loads. write_timing_model
-# would count the clock port's driver into every arc, and its output tables already run over the
-# load, while a load read with the SDC stays in OpenSTA's reduced nets and would be counted twice.
+# The timing model written here is only the frame of the delivered one, whose arcs come from the
+# sign-off port timing (flow/bound_models.py). The SDC is read without its driving cells and port
+# loads, so that the pins' capacitance is the block's own.
 set view $::env(CHE_VIEW)
 if {$view eq "liberty"} {
   proc set_driving_cell {args} {}
@@ -36,7 +36,7 @@ if {$view eq "sdc"} {
   exit
 }
 
-# TIMING MODEL
+# TIMING MODEL FRAME
 set corner $::env(CHE_CORNER)
 set model $::env(CHE_OUTPUT)
 write_timing_model -library_name che_$corner -cell_name che $model
