@@ -8,9 +8,10 @@ block does at its ports is specified in the interface specification, and these n
 it. They give what the chip needs to place, supply, clock and time the block.
 
 Unless a line says otherwise, figures are from run 18: the final layout of commit 4bd56d8, its
-sign-off run, and ``make handoff`` on that layout. The block is signed off. The sign-off command
-gave ``SIGNOFF PASS`` with 28 checks passed, and the project's own checks in the same
-``make signoff`` passed. Two items that the command does not judge stand in ``signoff/pending``.
+sign-off run, and ``make handoff`` on that layout. Run 22 rebuilt the same layout from a clean
+checkout. The timing models, their check and the timing of ``scan_en`` in mode ``shift`` are those
+of release 1.1 (run 24, on the layout of run 22). The block is signed off. Two items that the
+command does not judge stand in ``signoff/pending``.
 
 Views
 -----
@@ -31,9 +32,9 @@ edge through a gate whose test enable is held high. None of the views is committ
    * - ``che.lef``
      - abstract: outline, every pin with its layer and shape as placed, the M9 supply pins, and
        obstructions on every layer that holds a shape
-   * - ``che_SS.lib``, ``che_TT.lib``, ``che_FF.lib``
-     - timing models of mode ``func``, one OpenROAD session a corner with only that corner's
-       libraries loaded
+   * - ``che_MODE_CORNER_max.lib``, ``che_MODE_CORNER_min.lib``
+     - timing models of modes ``func`` and ``shift`` at SS, TT and FF, the latest and the earliest
+       figures of each arc (Timing models)
    * - ``che.v``, ``che_physical.v``
      - final netlist without fillers, taps, decaps and supplies, and with all of them
    * - ``che_SS.spef``, ``che_TT.spef``, ``che_FF.spef``
@@ -44,10 +45,10 @@ edge through a gate whose test enable is held high. None of the views is committ
      - the pin order, a copy of ``flow/che.pins``
 
 ``scripts/check_views`` runs at the end of the target. It fails unless the LEF, both netlists and
-the three models have the same ports with the same directions and the same supply pins, the LEF
-pins follow the pin order edge by edge, and every setup, hold and clock-to-output arc of the SS and
-FF models equals the layout's own timing (below). ``make test-views`` shows it failing on a renamed
-pin, a shifted arc and two swapped pins.
+the twelve models have the same ports with the same directions and the same supply pins, the LEF
+pins follow the pin order edge by edge, and every arc of every model bounds the sign-off timing of
+its mode and corner (Timing models). ``make test-views`` shows it failing on a renamed pin, on a
+setup arc made 3 ps optimistic, on two swapped pins and on a missing ``_min`` model.
 
 Outline and pins
 ----------------
@@ -147,11 +148,11 @@ assumes.
 Clocks
 ------
 
-The insertion delay is the time from the clock port to the clock pins of the registers, earliest
-and latest, for a rising edge at the port with no driver outside. It comes from the models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs and carries no derate. The mean arrival
-is that of the sign-off timing, with a ``BUFx4_ASAP7_75t_R`` driving the port and 5% derates, and
-the port budgets below count from it.
+The insertion delay is the time from the clock pin to the clock pins of the registers, earliest
+and latest, for a rising edge at the pin, with the sign-off derates and without the delay of the
+driver outside. It is the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of mode
+``func`` in run 24. The mean arrival is that of the sign-off timing, with a ``BUFx4_ASAP7_75t_R``
+driving the port, and the port budgets below count from it (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +167,16 @@ the port budgets below count from it.
    * - ``clk_core``
      - north, x 154.04
      - 941.18 ps
-     - 360.8 to 480.6
-     - 272.7 to 363.5
-     - 221.9 to 297.7
+     - 348.7 to 512.2
+     - 262.4 to 385.9
+     - 212.9 to 315.1
      - 409.3, 307.1, 250.0
    * - ``hclk``
      - west, y 4.38
      - 2.5 ns
-     - 78.6 to 92.5
-     - 61.5 to 73.5
-     - 51.9 to 62.8
+     - 79.3 to 102.7
+     - 61.0 to 80.3
+     - 51.0 to 67.9
      - 96.5, 74.5, 62.6
 
 The chip's clock tree must treat each clock pin of ``che`` as a sink with that insertion delay
@@ -235,7 +236,7 @@ Modes and test
      - ``clk_core`` 941.18 ps, ``hclk`` 2.5 ns
    * - ``shift``
      - 1
-     - 1
+     - 1 to shift, 0 to capture
      - both held high
      - both 10 ns
 
@@ -263,20 +264,38 @@ from the shift simulation of the final netlist in run 18:
      - 147
      - inverted
 
-What shift needs from the chip:
+Mode ``shift`` covers the shift, the change of ``scan_en`` to capture and back, and the capture
+cycle itself. ``scan_en`` is an input of that mode, timed against both shift clocks with the shift
+budget, so that the enable network to every scan flop and clock gate is timed for setup and hold,
+and so are the capture paths with ``test_mode`` high. Only ``test_mode`` and the two resets are
+held by case analysis.
 
-- ``test_mode`` and ``scan_en`` high for the whole shift, and ``rst_core_n`` and ``hresetn`` high.
-  With ``test_mode`` high the reset synchronizers are bypassed, so a low reset would clear the
-  chains.
+What shift and capture need from the chip:
+
+- ``test_mode`` high throughout, and ``rst_core_n`` and ``hresetn`` high. With ``test_mode`` high
+  the reset synchronizers are bypassed, so a low reset would clear the chains.
 - both clocks at 10 ns or slower, each chain shifted by its own clock
-- ``scan_in`` arriving and ``scan_out`` taken within the shift budget below, against the mean
-  arrival of the chain's clock; ``che_shift_*.sdc`` has the constraints as signed off
-- the timing models are of mode ``func`` only, so shift is timed at the top from the netlist, the
-  SPEF and that SDC, or held to the budgets alone
+- ``scan_in`` and ``scan_en`` arriving, and ``scan_out`` taken, within the shift budget of 3.0 ns
+  against the mean arrival of the clock (Clocks); ``scan_en`` against both clocks, since it
+  reaches the flops and clock gates of both. The earliest change of ``scan_en`` is the mean
+  arrival itself (``-min`` 0).
+- for capture, ``scan_en`` low for one edge of each clock that captures. The functional crossings
+  between ``hclk`` and ``clk_core`` keep their bound of one ``clk_core`` period, as in ``func``,
+  and are not timed for hold between the two clocks. A capture that pulses both clocks on the same
+  edge therefore leaves the paths between their flops unchecked, and the pattern set must mask
+  them or capture one clock at a time.
+- ``che_shift_*.sdc`` has the constraints as signed off, and the ``che_shift_*`` models carry them
+  to the chip.
 
-In test mode the macros' chip enables are held low, so no memory is read or written. Only ``func``
-and ``shift`` are signed off; a capture cycle (``test_mode`` high, ``scan_en`` low) is not timed as a
-mode of its own.
+In run 23 the sign-off command passed mode ``shift`` with ``scan_en`` timed: worst setup
++532.8 ps at SS, worst hold +1.0 ps at FF (SS +3.3 ps), the same paths as before it was timed. The
+paths from ``scan_en`` alone (``make scan-enable-paths``, with the sign-off SDC and uncertainty)
+reach 14,838 endpoints, every scan flop's and clock gate's enable. Their worst hold slack is
++164.3 ps at SS and +117.0 ps at FF, at ``u_sequencer.second_coef[19]``, because the enable's
+buffer tree is slower than the spread of the clock tree. Their worst setup slack is +5,972.9 ps at
+SS, from the ``clk_core`` delay to the ``hclk`` flops of the register bank.
+
+In test mode the macros' chip enables are held low, so no memory is read or written in capture.
 
 Port budgets
 ------------
@@ -314,9 +333,15 @@ reverse handshake of each stream carries that stream's budget.
    * - ``scan_in[15]``, ``scan_out[15]``
      - ``hclk``
      - 1.0 ns in ``func``, 3.0 ns in ``shift``
-   * - ``rst_core_n``, ``hresetn``, ``test_mode``, ``scan_en``
+   * - ``scan_en``
+     - ``clk_core`` and ``hclk``
+     - 3.0 ns in ``shift``; constant 0 in ``func``
+   * - ``rst_core_n``, ``hresetn``
      - none
-     - asynchronous, 941.18 ps from the pin inside
+     - asynchronous in ``func``, 941.18 ps from the pin inside; held high in ``shift``
+   * - ``test_mode``
+     - none
+     - constant in each mode
 
 Every output comes from a flop. The four handshake outputs pass one AND gate with ``rst_core_n``
 after their flop, so that a core in reset offers and accepts nothing.
@@ -331,58 +356,135 @@ Keep-outs
   east edges. The chip's stream buses arrive from the north in the pin order above.
 - The chip's power grid meets the block on the M9 straps only.
 
-What the views leave out
-------------------------
+Timing models
+-------------
 
-The timing models are written by OpenROAD's ``write_timing_model``, and on this block its output
-differs from the sign-off timing in three ways, all of them optimistic for the chip:
+Each mode has two Liberty models at each corner: ``che_MODE_CORNER_max.lib`` with the latest figure
+of every arc and ``che_MODE_CORNER_min.lib`` with the earliest. Both hold the same setup and hold
+arcs and differ in the clock-to-output tables and their transitions. The pair of one corner is read
+as the late and the early library, in OpenSTA as
 
-- The model carries no derate, because the tool sets the SDC's derates aside. Sign-off applies 5%
-  early and late to every cell and net.
-- A clock-to-output table is read at the outside load alone. The block's own net from its output
-  buffer to the pin appears only as the pin's capacitance in the model (up to 12.7 fF, on
-  ``rc_data[19]``).
-- Each output has one clock-to-output arc, the latest. The earliest change at an output, which hold
-  at the chip's receiving register needs, is earlier than the model says.
+.. code-block:: tcl
 
-``scripts/check_views`` holds the models to the layout's own timing on the sign-off parasitics and
-SDC with the derates set aside: setup and hold within 1 ps, and clock-to-output, read at the pin's
-own capacitance against the layout with no outside load, within 2 ps. In run 18 all 1,992 compared
-arcs agree at SS and at FF. Against the sign-off timing itself, with derates and 5 fF, the models
-are optimistic by at most:
+   read_liberty -max che_func_SS_max.lib
+   read_liberty -min che_func_SS_min.lib
+
+We chose two libraries because Liberty gives an arc one table, and a second library for min
+analysis is the form that OpenSTA and the usual STA tools read. A chip that reads the ``_max``
+model alone times hold at its receiving registers against the latest clock-to-output, which is
+later than the earliest by up to 106.6 ps at SS (``scan_out[11]`` at 5 fF, run 24).
+
+Every arc is the block's own sign-off timing of its mode and corner on the final layout: the
+extracted parasitics, the 5% early and late derates on every cell and net, the macro's 10%, a
+``BUFx4_ASAP7_75t_R`` driving each input and clock pin and the mode's SDC. ``scripts/port_timing.tcl``
+reads that timing from the delivered netlist, the SPEF and the SDC in OpenSTA, one corner to a
+session, and ``flow/bound_models.py`` writes it into the frame that ``write_timing_model`` gives
+(units, operating conditions, buses, and pins with their capacitance).
+
+- Setup and hold at an input are scalars against the capturing edge at the clock pin, the worst
+  over every register and clock gate that the input reaches from that clock. ``scan_en`` in mode
+  ``shift`` has arcs to both clocks.
+- Clock-to-output runs from the clock pin to the output pin, through the block's own net from its
+  last cell to the pin, at the load on the pin: 1, 2.5, 5, 10, 20, 40 and 80 fF, each step twice
+  the last.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` are the earliest and latest insertion delay
+  from the clock pin to the register clock pins (Clocks).
+- Each input pin has the total capacitance of its net, pins and wire, at the corner.
+- Every figure counts from the end of the chip's driver. OpenSTA puts a driving cell's delay on
+  the step from the port to the first cells of its net, and that step, with the few tenths of a
+  femtofarad of wire in it, is left to the chip.
+
+What the chip applies, and what it must not apply again:
+
+- The models carry the block's derates, so the chip must not derate the block's arcs. In OpenSTA,
+  ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells INSTANCE]`` keeps the chip's
+  global derates off the instance. Setup and hold arcs are timing checks, which
+  ``-cell_delay`` leaves alone, so the chip must not set ``-cell_check`` on the block either.
+  ``make model-top`` reads the models around one instance: with the chip's 5% on every cell, the
+  latest clock-to-output of ``dec_data[5]`` at SS grows from 559.97 to 587.96 ps, and the instance
+  derate of 1.0 brings it back (run 24).
+- The models carry no clock uncertainty. The chip applies its own once to each path through the
+  block's ports, as to its own paths.
+- The chip times its own driver into each input pin, its own load on each output and its clock
+  tree to the block's clock pins, with propagated clocks. With an ideal clock, OpenSTA takes the
+  clock-tree-path arcs as the block's latency and moves every arc by them.
+- The arcs hold for the clock slew that a ``BUFx4_ASAP7_75t_R`` gives at each clock pin. A slower
+  edge at the pin lengthens the block's clock tree.
+- ``rst_core_n`` and ``hresetn`` are bounded, not clocked (Resets). The models carry no arc at
+  them, and the chip keeps its delay from the reset source to each pin within what the block's
+  bound of 941.18 ps leaves outside it, with the pin's arrival at 0:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Pin
      - SS (ps)
+     - TT (ps)
      - FF (ps)
-     - Worst port at SS
-   * - input setup
-     - 37.2
-     - 21.4
-     - ``dec_ready``
-   * - input hold
-     - 32.1
-     - 19.0
-     - ``ms_data[79]``
+   * - ``rst_core_n``
+     - 269.3
+     - 321.1
+     - 349.0
+   * - ``hresetn``
+     - 813.4
+     - 853.3
+     - 875.4
+
+The same bound covers the reset's way through the gates of the four handshake outputs.
+
+Bounds
+~~~~~~
+
+A scalar arc is the sign-off figure itself. Between two load points of a table the chip reads a
+straight line, which leaves the measured curve by some amount on every step. The port timing is
+therefore also read at the midpoint of each step, and where the line passes on the wrong side of
+the curve there (below it for the latest figures, above it for the earliest), both ends of the step
+move out by that departure. No load of the table then reads optimistic, to the second order of the
+curve, and a load reads pessimistic by at most twice the largest departure over its own step and
+the two beside it. On the doubling steps of these tables the largest departure in run 24 was
+3.5 ps for clock-to-output and 5.6 ps for a transition, both on the step from 40 to 80 fF; over the
+steps near 5 and 15 fF it stays under 1 ps.
+
+``scripts/check_views`` reads every arc of every model at the sign-off driver, at the
+specification's load of 5 fF and at 15 fF, and compares it with the port timing of its mode and
+corner. It fails on an arc optimistic by more than 1 ps, on a scalar arc pessimistic by more than
+1 ps, on a table arc pessimistic by more than 1 ps plus twice the largest departure of its steps
+next to the load, on a model arc without a sign-off figure and on a sign-off figure without an arc.
+Run 24 compared 8,104 arcs in each ``func`` and 8,120 in each ``shift`` model pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc class
+     - Worst optimism, every model (ps)
+     - Worst pessimism at SS, TT, FF (ps)
+   * - input setup, input hold
+     - 0.00
+     - 0.00
+   * - insertion delay
+     - 0.00
+     - 0.00
    * - clock-to-output, latest
-     - 62.3
-     - 33.4
-     - ``rc_data[19]``
+     - 0.00
+     - 0.38, 0.30, 0.14
    * - clock-to-output, earliest
-     - 66.8
-     - 36.6
-     - ``dec_valid``
+     - 0.00
+     - 0.62, 0.62, 0.57
+   * - transition, latest
+     - 0.00
+     - 0.91, 0.63, 0.30
+   * - transition, earliest
+     - 0.00
+     - 1.04, 0.96, 0.97
 
-The chip must keep that margin at the block's ports, or time the ports flat with ``che.v``, the
-SPEF and the mode's SDC. ``scripts/check_views`` fails if a gap grows beyond 90 ps at SS or 50 ps at
-FF, the margins that these notes give the chip.
+The two modes give the same figures for the arcs that both have. The models of release 1.0, held
+to the same sign-off timing in mode ``func``, were optimistic at SS by up to 37.9 ps on setup, 36.4
+ps on hold, 34.1 ps on insertion delay, 74.1 ps on the latest clock-to-output (at 15 fF), 61.3 ps
+on the earliest and 112.5 ps on a transition (run 24, Before).
 
-The models also leave out:
+What the views leave out
+------------------------
 
-- The arcs at ``rst_core_n`` and ``hresetn`` look like setup arcs, but the block bounds those paths
-  by ``set_max_delay`` as asynchronous inputs. The check does not compare them.
 - Power. The Liberty holds no leakage or internal power. The block draws 76.9 mW at TT in the
   sign-off workload of run 18 (40.0 mW of it in the macros), an estimate.
 - The macros' corners. ``fakeram_256x64`` has only a typical Liberty view, which every corner uses,
@@ -391,4 +493,6 @@ The models also leave out:
   and they are estimates.
 - A second RC corner. The kit has one set of extraction rules, so the three SPEF files hold the
   same extraction.
+- Setup and hold against the input slew. They are read at the slew that the sign-off driver gives
+  at each pin, and a much weaker driver at the chip lengthens the block's first stage.
 - Antenna data. The LEF has no antenna areas; the kit has no antenna rules.

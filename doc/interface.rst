@@ -106,8 +106,9 @@ ready are both high at the rising edge. Every output comes from a flop. ``ms_rea
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - static
-     - scan shift enable and test mode, both 0 in functional operation
+     - shift clocks, static
+     - scan shift enable and test mode, both 0 in functional operation; ``scan_en`` changes with
+       the shift clocks in test mode, ``test_mode`` is static
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16, 16
@@ -511,5 +512,6 @@ Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers are bypassed and the chip enables of every memory
-macro are held low. ``scan_en`` high shifts the 16 chains. Functional behaviour in test mode is not
-defined.
+macro are held low. ``scan_en`` high shifts the 16 chains, and ``scan_en`` low for one edge of the
+shift clocks captures the functional inputs of every flop. Functional behaviour in test mode is not
+defined beyond that capture.

@@ -258,7 +258,8 @@ Clocks, resets and test
 -----------------------
 
 - ``clk_core`` has a period of 941.18 ps and ``hclk`` 2.5 ns, asynchronous to each other. In mode
-  ``shift`` both run at 10 ns, each on its own chains.
+  ``shift`` both run at 10 ns, each on its own chains, and ``scan_en`` is timed against both with
+  the shift budget, so that the shift, the change to capture and the capture cycle are all timed.
 - Each reset enters through ``che_reset_sync``, two flops on its own clock, and is bypassed when
   ``test_mode`` is high. Every flop has a synchronous reset or none, because the ASAP7 scan flops
   have no asynchronous reset. The four stream handshake outputs are gated at their pins by
