@@ -396,7 +396,9 @@ session, and ``flow/bound_models.py`` writes it into the frame that ``write_timi
 
 What the chip applies, and what it must not apply again:
 
-- The models carry the block's derates, so the chip must not derate the block's arcs. In OpenSTA,
+- The models carry the block's derates, because a setup or hold figure mixes late data with an
+  early clock inside the block (and the reverse), which no derate that the chip puts on a timing
+  check can reproduce. The chip must therefore not derate the block's arcs. In OpenSTA,
   ``set_timing_derate -early 1.0 -late 1.0 -cell_delay [get_cells INSTANCE]`` keeps the chip's
   global derates off the instance. Setup and hold arcs are timing checks, which
   ``-cell_delay`` leaves alone, so the chip must not set ``-cell_check`` on the block either.
@@ -480,7 +482,7 @@ Run 24 compared 8,104 arcs in each ``func`` and 8,120 in each ``shift`` model pa
 The two modes give the same figures for the arcs that both have. The models of release 1.0, held
 to the same sign-off timing in mode ``func``, were optimistic at SS by up to 37.9 ps on setup, 36.4
 ps on hold, 34.1 ps on insertion delay, 74.1 ps on the latest clock-to-output (at 15 fF), 61.3 ps
-on the earliest and 112.5 ps on a transition (run 24, Before).
+on the earliest and 112.5 ps on a transition (run 24, Before and after).
 
 What the views leave out
 ------------------------

@@ -32,3 +32,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 20_mutant_proofs,rtl (make proofs),,,,,,,
 21_reset_crossing_proof,rtl (make proofs),,,,,,,
 22_clean_checkout,6_final (make signoff from an empty build folder; SIGNOFF PASS; databases equal to run 18),0.0100,0,0.0010,0,0,14225,100497
+23_scan_enable_timing,6_final (signoff --only timing; shift with scan_en timed; layout of run 22),0.0100,0,0.0010,0,0,14225,100497
+24_release_1_1,6_final (signoff --release, SIGNOFF PASS; make handoff from a clean checkout; layout of run 22),0.0100,0,0.0010,0,0,14225,100497

@@ -21,16 +21,25 @@ is `runs/che_final.png`.
 
 ## Status
 
-The block is **signed off**: run 22 (`runs/22_clean_checkout.rst`) ran `make -k -j 4 signoff` on
-a fresh clone of commit 3c9ba4e with an empty build folder, and the sign-off command's verdict was
+The block is **signed off**, and its current release is 1.1 (`runs/24_release_1_1.rst`): the
+layout of run 22 with timing models that bound the block's sign-off timing in both modes, and mode
+`shift` timed with `scan_en` free, so that the enable network and the capture cycle are timed
+(`runs/23_scan_enable_timing.rst`). Shift passed with `scan_en` timed, so the layout did not
+change. `signoff run signoff/che.toml --release` on it, from commit b114a6b, gave
+`SIGNOFF PASS che: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and
+`make handoff` from a clean checkout of commit 939dfde built every view, with `scripts/check_views`
+passing.
+
+Run 22 (`runs/22_clean_checkout.rst`) ran `make -k -j 4 signoff` on a fresh clone of commit
+3c9ba4e with an empty build folder, and the sign-off command's verdict was
 `SIGNOFF PASS che: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
 with the project's own checks passing (`make signoff` exit 0, 2 h 31 min). Its databases, from
 placement to the final layout, are the same files as those of run 18 (`runs/17_closure.rst`,
-commit 4bd56d8), and its figures equal run 18's. The table below names run 22.
-This layout is release 1.0 (`runs/19_release_1_0.rst`), with the hand-off views below.
-`signoff run --release` on it also passed (29 checks). `signoff/pending` holds two items of the project's own that the command does not judge (the
-clock tree's group spread against the plan's target, and the AHB-Lite response in the first
-`hclk` edge of a bus reset).
+commit 4bd56d8), and its figures equal run 18's. That layout was release 1.0
+(`runs/19_release_1_0.rst`). The table below names run 22 for the layout and runs 23 and 24 for
+the shift timing and the models. `signoff/pending` holds two items of the project's own that the
+command does not judge (the clock tree's group spread against the plan's target, and the AHB-Lite
+response in the first `hclk` edge of a bus reset).
 
 ## RTL freeze
 
@@ -60,8 +69,10 @@ run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clk_core | 1.0625 GHz (941.18 ps), setup at SS with 28 ps uncertainty and 5% derate | worst setup +10.0 ps at SS (TT +126.3, FF +173.9) in func; +532.8 ps at SS in shift | run 22, sign-off `slack` |
-| hold | 8 ps uncertainty, SS, TT and FF | worst hold +1.0 ps at FF (SS +3.3, TT +2.7), the same in both modes | run 22, sign-off `slack` |
+| clk_core | 1.0625 GHz (941.18 ps), setup at SS with 28 ps uncertainty and 5% derate | worst setup +10.0 ps at SS (TT +126.3, FF +173.9) in func; +532.8 ps at SS in shift | run 22, sign-off `slack`; shift with `scan_en` timed, run 23 |
+| hold | 8 ps uncertainty, SS, TT and FF | worst hold +1.0 ps at FF (SS +3.3, TT +2.7), the same in both modes | run 22, sign-off `slack`; run 23 |
+| scan enable and capture | scan shift at 100 MHz, shift budget 3.0 ns | `scan_en` timed against both shift clocks in mode shift; at its 14,838 enable pins hold +117.0 ps at FF (SS +164.3), setup +5,972.9 ps at SS | run 23, sign-off `slack`, `make scan-enable-paths` |
+| timing models | a timing model in the hand-off | `_max` and `_min` Liberty models of func and shift at SS, TT and FF from the sign-off timing; against it 0.00 ps worst optimism and 1.04 ps worst pessimism at 5 and 15 fF (release 1.0: up to 74.1 ps optimistic) | run 24, `scripts/check_views` |
 | hclk | 400 MHz, asynchronous | met in both modes | run 22 |
 | clock tree | clock-pin slew at most 60 ps (SDC) | 44.8 ps worst at TT (sign-off `clocks`); 57.0 ps worst at SS over every tree pin, both modes and three corners (`scripts/clock_slew`) | run 22 |
 | skew | port registers near the clock's mean arrival | port skew 45.4 ps, clock skew 71.2 ps; sign-off `clocks` passes 16 of 16 | run 22 |
@@ -81,7 +92,7 @@ run.
 | scan | full scan, 16 chains | chains 0 to 14 of 978 to 979 flops, chain 15 of 147 (hclk); every chain shifts with no wrong bit on the final netlist | run 22, `scripts/scan_shift` |
 | reset | no control output unknown after reset | passes in both release orders | run 22, `scripts/four_state_reset` |
 | equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 6 of 6 (14,829 registers), gatesim 24 of 24 | run 22 |
-| port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns | constrained with `at_mean_arrival`; met | run 22 |
+| port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns; 3.0 ns in shift | constrained with `at_mean_arrival`; met | run 22; `scan_en` run 23 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | run 22, sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | run 22, sign-off `coverage` |
 
@@ -89,13 +100,18 @@ run.
 
 `make handoff`, after `make signoff`, builds every view into `build/handoff` from the database and
 GDS whose hashes the sign-off run recorded: the GDS, a LEF abstract (`che.lef`), Liberty timing
-models at SS, TT and FF for mode func (`che_SS.lib` and the others, one corner to an OpenROAD
-session, with no driving cell on the clock ports), the final netlist with and without physical
-cells, SPEF for each corner, the SDC of each mode and corner as read at sign-off, and the pin order
-(`flow/che.pins`, the order that the floorplan reads). `scripts/check_views` then holds the LEF,
-the models and the netlist to the same ports and the models to the block's own port timing, and
-fails on a bad input (`make test-views`). No view is committed. `doc/integration.rst` has the
-integration notes and `doc/memory_change.rst` the note on the memory change.
+models of modes func and shift at SS, TT and FF (`che_func_SS_max.lib` with the latest figure of
+every arc and `che_func_SS_min.lib` with the earliest, and so on, read as the late and early
+library of a corner), the final netlist with and without physical cells, SPEF for each corner, the
+SDC of each mode and corner as read at sign-off, and the pin order (`flow/che.pins`, the order that
+the floorplan reads). The models' arcs are the block's sign-off timing with its derates, read by
+`scripts/port_timing.tcl` and written by `flow/bound_models.py`. `scripts/check_views` then holds
+the LEF, the models and the netlist to the same ports and every arc of every model to that timing
+(at most 1 ps optimistic, and pessimistic within a bound from the table steps), and fails on a bad
+input (`make test-views`). `make model-top` reads the models around one instance as a chip does.
+No view is committed. `doc/integration.rst` has the integration notes, with what the chip applies
+to the models and what it must not apply twice, and `doc/memory_change.rst` the note on the memory
+change.
 
 ## Documents
 
@@ -120,7 +136,8 @@ its inputs changes), `make signoff` (the level from a clean checkout to GDS, the
 command on every group and the project's own checks, best as `make -k -j 4 signoff`), `make unit`,
 `make test` and `make test-checks` (each project check on its bad input), `make cell-count`,
 `make picture`, `make picture-units` (the picture above), `make ir-estimate` (the flow's drop
-analysis on a database, to judge a grid before routing), `make handoff` and `make test-views`,
+analysis on a database, to judge a grid before routing), `make handoff`, `make test-views`,
+`make model-top` and `make scan-enable-paths` (the ten worst paths from `scan_en` at SS and FF),
 `make proofs` (SymbiYosys proofs of the two surviving control mutants and of the response flops
 at a bus reset, about 8 minutes, outside CI), and `make worst-paths` (the ten worst setup
 endpoints at SS and hold endpoints at FF of the last sign-off run in each mode, with their start and
@@ -152,8 +169,16 @@ The flow's set-up step builds the memory list from the installed platform withou
 - Two control mutants survive in the sign-off command's figures. `make proofs` proves 101
   equivalent, and 96 equivalent under three premises on the coefficient generator's inputs, which
   are checked only for 64 cycles after a reset (`doc/verification.rst`, Mutants).
-- The Liberty models are optimistic against the block's own sign-off timing, by up to 66.8 ps at SS
-  in run 18, because `write_timing_model` leaves out the derates (`doc/integration.rst`).
+- The models' setup and hold are scalars at the slew that the sign-off driver gives at each pin;
+  a much weaker driver at the chip is not covered. The models carry no arc at `rst_core_n` and
+  `hresetn`, which the block bounds by `set_max_delay`; the integration notes give the chip's
+  budget for them instead.
+- `scripts/check_views` compares the models with the project's own OpenSTA session on the sign-off
+  SDC, SPEF and libraries (`scripts/port_timing.tcl`), not with the sign-off command's reports. The
+  models were read by OpenSTA alone.
+- In mode shift the functional crossings between `hclk` and `clk_core` keep their bound and are
+  not timed for hold between the clocks, as in func. A capture that pulses both clocks on one edge
+  leaves those paths unchecked, and no gate-level simulation of a capture cycle was run.
 - The four-state run simulates the RTL after Yosys has turned it into plain Verilog, because Icarus
   does not read some of its constructs.
 - The power grid keeps M5 straps (0.216 um, 5.6% of M5's tracks), because pdngen cannot stack from
