@@ -25,7 +25,7 @@ earliest into ``che_MODE_CORNER_min.lib``, in the frame of units, buses and pins
 between them would read optimistic. The integration notes (Timing models) give the choices and
 their reasons, and the bound that the check allows.
 
-Three faults were met while writing the port timing, each in OpenSTA:
+Three behaviours of OpenSTA shaped the port timing:
 
 - The drive delay of an input's driving cell sits on the step from the port to its first cells,
   not in the port's arrival (the clock port's arrival is 0, its first cells' 11.29 ps late and 7.76
