@@ -74,7 +74,7 @@ $(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_physical.v &: $(JUDGED) flow/
 # bus types and pins with their capacitance. One session a corner, with only that corner's
 # libraries loaded. flow/bound_models.py then writes every arc from the sign-off port timing of that
 # mode and corner, the latest figures into the _max model and the earliest into the _min model.
-$(HANDOFF)/work/che_%.frame.lib: $(JUDGED) flow/views.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
+$(HANDOFF)/work/che_%.frame.lib: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
 	mkdir -p $(dir $@)
 	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) \
 	  CHE_SPEF=$(PARASITICS)/$(call corner_of,$*).spef CHE_SDC=constraints/che_$(call mode_of,$*).sdc CHE_VIEW=liberty \
@@ -85,12 +85,12 @@ $(HANDOFF)/che_%_max.lib $(HANDOFF)/che_%_min.lib &: $(HANDOFF)/work/che_%.frame
 	$(PYTHON) flow/bound_models.py --skeleton $< --timing $(HANDOFF)/check/port_timing_$*.tsv --index "$(MODEL_LOADS)" \
 	  --name che_$* --max $(HANDOFF)/che_$*_max.lib --min $(HANDOFF)/che_$*_min.lib
 
-$(HANDOFF)/che_func_%.sdc: $(JUDGED) flow/views.tcl constraints/che_func.sdc constraints/che.sdc
+$(HANDOFF)/che_func_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che.sdc
 	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
 	  CHE_SDC=constraints/che_func.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) -no_init -exit -threads 1 flow/views.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
 
-$(HANDOFF)/che_shift_%.sdc: $(JUDGED) flow/views.tcl constraints/che_shift.sdc
+$(HANDOFF)/che_shift_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_shift.sdc
 	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
 	  CHE_SDC=constraints/che_shift.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) -no_init -exit -threads 1 flow/views.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
@@ -98,7 +98,7 @@ $(HANDOFF)/che_shift_%.sdc: $(JUDGED) flow/views.tcl constraints/che_shift.sdc
 # The sign-off timing at the ports, from the delivered netlist in OpenSTA, for the models and their
 # check.
 $(HANDOFF)/check/port_timing_%.tsv: $(HANDOFF)/che.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/che_$(corner).spef) \
-  scripts/port_timing.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
+  scripts/port_timing.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
 	mkdir -p $(dir $@)
 	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
 	  CHE_SPEF=$(HANDOFF)/che_$(call corner_of,$*).spef CHE_SDC=constraints/che_$(call mode_of,$*).sdc \
@@ -114,7 +114,7 @@ SCAN_ENABLE_PATHS := $(foreach corner,SS FF,$(HANDOFF)/check/scan_enable_paths_$
 scan-enable-paths: $(SCAN_ENABLE_PATHS)
 	grep -h "^scan_en" $^
 
-$(HANDOFF)/check/scan_enable_paths_%.txt: $(HANDOFF)/che.v $(HANDOFF)/che_%.spef scripts/scan_enable_paths.tcl constraints/che_shift.sdc
+$(HANDOFF)/check/scan_enable_paths_%.txt: $(HANDOFF)/che.v $(HANDOFF)/che_%.spef scripts/scan_enable_paths.tcl flow/signoff_libraries.tcl constraints/che_shift.sdc
 	mkdir -p $(dir $@)
 	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
 	  CHE_SPEF=$(HANDOFF)/che_$*.spef CHE_CORNER=$* \

@@ -1,14 +1,5 @@
 # LAYOUT AND PARASITICS
-set copies 0
-foreach lib $::env(CHE_LIBS) {
-  set copy $::env(CHE_SIGNOFF_LIBERTY)$lib
-  if {[file exists $copy]} {
-    set lib $copy
-    incr copies
-  }
-  read_liberty $lib
-}
-puts "libraries: $copies of [llength $::env(CHE_LIBS)] as the sign-off run read them"
+source flow/signoff_libraries.tcl
 read_verilog $::env(CHE_NETLIST)
 link_design che
 read_spef $::env(CHE_SPEF)
