@@ -83,8 +83,48 @@ path at 10 ns with its shift budget. The hold false paths between the two clocks
      - 45.4
      - 47.3
 
-The worst paths of the mode are those of run 22: setup ends in a functional crossing, and hold at FF
-is ``fc_data[15]`` to ``u_sequencer.fc_beat[15]``, a capture path. The new excepted endpoints are
+The worst paths of the mode are those of run 22. Setup is the crossing from
+``u_config_cdc.count_index[1]`` (``hclk``) to ``u_config_cdc.counter_value[27]`` (``clk_core``)
+under its bound of one ``clk_core`` period. The ten worst hold endpoints at FF are capture paths
+from the stream inputs, as in mode ``func``, since their ``-min`` 0 input delay is the same
+(``make worst-paths`` on the release check of run 24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold, FF (ps)
+     - Startpoint
+     - Endpoint
+   * - +1.0
+     - ``fc_data[15]``
+     - ``u_sequencer.fc_beat[15]$_DFFE_PP_/D``
+   * - +1.3
+     - ``ms_data[68]``
+     - ``u_sequencer.sample_write_data[68]$_DFFE_PP_/D``
+   * - +1.4
+     - ``ms_data[65]``
+     - ``u_sequencer.sample_write_data[65]$_DFFE_PP_/D``
+   * - +1.4
+     - ``ms_data[126]``
+     - ``u_sequencer.sample_write_data[126]$_DFFE_PP_/D``
+   * - +1.6
+     - ``ms_data[62]``
+     - ``u_sequencer.sample_write_data[62]$_DFFE_PP_/D``
+   * - +1.6
+     - ``ms_data[114]``
+     - ``u_sequencer.sample_write_data[114]$_DFFE_PP_/D``
+   * - +1.7
+     - ``fc_data[101]``
+     - ``u_sequencer.fc_beat[101]$_DFFE_PP_/D``
+   * - +1.7
+     - ``ms_desc[10]``
+     - ``u_sequencer.beat_desc[10]$_DFFE_PP_/D``
+   * - +1.7
+     - ``fc_data[125]``
+     - ``u_sequencer.fc_beat[125]$_DFFE_PP_/D``
+   * - +1.8
+     - ``ms_data[33]``
+     - ``u_sequencer.sample_write_data[33]$_DFFE_PP_/D`` The new excepted endpoints are
 the enable pins under the hold false paths between the clocks, one for each flop and clock gate.
 ``scan_en`` is now an exception fewer, since its case analysis counted as one. ``signoff run
 --only timing --record`` then renewed these figures in ``runs/signoff.csv``.
