@@ -124,8 +124,9 @@ from the stream inputs, as in mode ``func``, since their ``-min`` 0 input delay 
      - ``u_sequencer.fc_beat[125]$_DFFE_PP_/D``
    * - +1.8
      - ``ms_data[33]``
-     - ``u_sequencer.sample_write_data[33]$_DFFE_PP_/D`` The new excepted endpoints are
-the enable pins under the hold false paths between the clocks, one for each flop and clock gate.
+     - ``u_sequencer.sample_write_data[33]$_DFFE_PP_/D``
+
+The new excepted endpoints are the enable pins under the hold false paths between the clocks, one for each flop and clock gate.
 ``scan_en`` is now an exception fewer, since its case analysis counted as one. ``signoff run
 --only timing --record`` then renewed these figures in ``runs/signoff.csv``.
 
