@@ -34,3 +34,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 22_clean_checkout,6_final (make signoff from an empty build folder; SIGNOFF PASS; databases equal to run 18),0.0100,0,0.0010,0,0,14225,100497
 23_scan_enable_timing,6_final (signoff --only timing; shift with scan_en timed; layout of run 22),0.0100,0,0.0010,0,0,14225,100497
 24_release_1_1,6_final (signoff --release, SIGNOFF PASS; make handoff from a clean checkout; layout of run 22),0.0100,0,0.0010,0,0,14225,100497
+25_clean_checkout_1_1,6_final (make signoff from an empty build folder on 939dfde; SIGNOFF PASS; databases equal to run 22),0.0100,0,0.0010,0,0,14225,100497

@@ -28,7 +28,11 @@ layout of run 22 with timing models that bound the block's sign-off timing in bo
 change. `signoff run signoff/che.toml --release` on it, from commit b114a6b, gave
 `SIGNOFF PASS che: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and
 `make handoff` from a clean checkout of commit 939dfde built every view, with `scripts/check_views`
-passing.
+passing. Run 25 (`runs/25_clean_checkout_1_1.rst`) then ran `make -k -j 4 signoff` on a fresh
+clone of commit 939dfde with an empty build folder: `SIGNOFF PASS che: 28 passed` (the lock check
+not applicable in a clone without the locked limits beside it), the project's own checks passing,
+in 1 h 58 min. It rebuilt every database of run 22 to the same bytes, and `make handoff` on it gave
+the same models.
 
 Run 22 (`runs/22_clean_checkout.rst`) ran `make -k -j 4 signoff` on a fresh clone of commit
 3c9ba4e with an empty build folder, and the sign-off command's verdict was
