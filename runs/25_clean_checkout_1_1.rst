@@ -41,3 +41,10 @@ their libraries through ``flow/signoff_libraries.tcl`` there, with nothing else 
 parasitics of this run's sign-off. It took 21 min 18 s at six jobs, ``scripts/check_views`` passed
 with the same figures as the release's views, and the twelve models, the LEF and both netlists
 are the same bytes as the views of release 1.1.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d4da8ff with an empty ``HOME`` passed 6 of 6 in 32 min 4 s
+(model 1 s, unit 72 s, bench 426 s, place 1,213 s, early 143 s, test 68 s). The commit after it
+changes only this record.
