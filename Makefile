@@ -270,13 +270,16 @@ clean:
 
 # SIGN-OFF
 # The level from a clean checkout to GDS, the sign-off command on every group, and the project's
-# own checks on the final layout. make -k -j 4 signoff runs them side by side; make fails if any
-# of them fails.
+# own checks on the final layout, for the frozen layout of release 1.1 and for the ECO's layout of
+# release 1.2 (eco/eco.mk). make -k -j 4 signoff runs them side by side; make fails if any of them
+# fails.
 SIGNOFF_OUT ?= build/signoff/che
 
-signoff: signoff-run scan-shift-final four-state clock-slew check-cells check-no-256x128-final
+signoff: signoff-run scan-shift-final four-state clock-slew check-cells check-no-256x128-final eco-signoff
 
-signoff-run scan-shift-final clock-slew check-cells check-no-256x128-final: finish
+signoff-run scan-shift-final clock-slew check-cells: finish
+
+check-no-256x128-final: finish $(ECO_FINAL) eco-synth
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs compare with.
 SIGNOFF_ARGS ?=
@@ -297,12 +300,15 @@ worst-paths:
 
 # CI
 # Every check runs, even after a failure, and the summary comes last. The signoff runs pass on
-# SIGNOFF OPEN and PARTIAL, which exit 0.
+# SIGNOFF OPEN and PARTIAL, which exit 0. The ECO's checks (eco/eco.mk) run beside the others from
+# the start, because placement leaves most of the cores idle.
 CI_CHECKS := model unit bench place early test
 
 ci:
 	@mkdir -p build
-	@results=""; passed=0; failed=0; \
+	@eco_start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-eco > build/ci-eco.log 2>&1 & eco=$$!; \
+	results=""; passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$check; then \
@@ -312,6 +318,13 @@ ci:
 	  fi; \
 	  results="$$results$$verdict $$check $$(($$(date +%s) - start)) s\n"; \
 	done; \
+	if wait $$eco; then \
+	  verdict=PASS; passed=$$((passed + 1)); \
+	else \
+	  verdict=FAIL; failed=$$((failed + 1)); \
+	fi; \
+	cat build/ci-eco.log; \
+	results="$$results$$verdict eco $$(($$(date +%s) - eco_start)) s, beside the others\n"; \
 	printf "$$results"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -335,6 +348,7 @@ ci-test:
 	$(MAKE) --no-print-directory test
 
 -include flow/checks.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # UNIT TESTS

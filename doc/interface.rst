@@ -464,19 +464,41 @@ domain. Both clocks must run during either reset.
        loaded as a normal load.
 
 While ``rst_core_n`` is low, ``ms_ready``, ``fc_ready``, ``dec_valid`` and ``rc_valid`` are 0 from
-the moment it falls, so no beat is accepted or offered by a core in reset. ``hreadyout`` is 1 and
-``hresp`` is OKAY from the first ``hclk`` edge after ``hresetn`` falls until it rises. The two
-response flops take ``hresetn`` from its pin for this, two edges ahead of the register bank's
-synchronized reset.
+the moment it falls, so no beat is accepted or offered by a core in reset.
 
-Between the fall of ``hresetn`` and that first edge, which is at most one ``hclk`` period, both
-outputs keep their value. This misses the rule of the AMBA 3 AHB-Lite Protocol Specification
-(section on reset) that a slave holds HREADYOUT high during reset. It cannot be closed without a gate
-from ``hresetn`` to the two pins, and such a path has no slack to meet, because the AHB output
-budget (1.0 ns) is longer than the bound on asynchronous inputs (one ``clk_core`` period). Note that
-the response flops can resolve late at the first edge, because ``hresetn`` is not synchronized on
-that path. At the release they cannot, since the master drives IDLE while ``hresetn`` is low, so
-the reset and the normal next state are both 1 and OKAY.
+While ``hresetn`` is low the AHB-Lite slave is idle, as the AMBA 3 AHB-Lite Protocol
+Specification (section on reset) asks of a slave in reset. ``hreadyout`` is 1 and ``hresp`` is
+OKAY at the pins at most 1.5 ns after ``hresetn`` falls at its pin, at any phase of ``hclk``. That
+bound is one ``hclk`` period less the 1.0 ns AHB output budget, so the master sees the idle
+response at the first ``hclk`` edge that comes at least one period after the fall. The two
+response flops are set and cleared asynchronously by the pin for this, and they stay at 1 and
+OKAY until the first transfer after the release. A transfer in progress at the fall ends as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer at the fall
+     - what the master sees
+   * - counter read in its wait states
+     - the read completes with OKAY. ``hrdata`` is not the counter's value, because it holds the
+       last read data until the bank's synchronized reset clears it to 0, and the counter request
+       in flight is dropped.
+   * - ERROR response, first cycle (``hreadyout`` 0, ``hresp`` ERROR)
+     - the response turns to 1 and OKAY, so the transfer completes with OKAY
+   * - ERROR response, second cycle (``hreadyout`` 1, ``hresp`` ERROR)
+     - ``hresp`` turns to OKAY, so the transfer completes with OKAY
+   * - write in its data phase
+     - the write completes with OKAY. The register takes ``hwdata`` at the end of the data phase
+       if the bank's synchronized reset has not acted by then, and the reset values replace it
+       when it does.
+   * - read in its data phase
+     - the read completes with OKAY and its data
+   * - none
+     - ``hreadyout`` stays 1 and ``hresp`` OKAY
+
+Until release 1.1 the two flops took ``hresetn`` at the ``hclk`` edge instead, so between the fall
+and the first edge, which is at most one ``hclk`` period, both outputs kept their value.
 
 An AHB transfer whose address phase falls in the first cycles after ``hresetn`` rises, while the
 register bank's internal reset is still held by its synchronizer, is not lost. Its address phase

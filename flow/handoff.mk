@@ -3,10 +3,24 @@
 # run's parasitics, so make signoff comes first. The views are built side by side, one corner to an
 # OpenROAD session, and scripts/check_views then holds them to each other and to the layout.
 HANDOFF := build/handoff
+
+# The release's layout: the ECO's of release 1.2, or with HANDOFF_LAYOUT=base the frozen layout of
+# release 1.1, each with the sign-off run and the constraints that judged it.
+HANDOFF_LAYOUT ?= eco
+ifeq ($(HANDOFF_LAYOUT),base)
+HANDOFF_GDS := $(FINAL)
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+VIEW_SDC := constraints
+else
+HANDOFF_GDS := $(ECO_FINAL)
+HANDOFF_SIGNOFF := $(ECO_SIGNOFF_OUT)
+VIEW_SDC := $(ECO_SRC)/constraints
+endif
+HANDOFF_ODB := $(HANDOFF_GDS:.gds=.odb)
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_JOBS ?= 6
 JUDGED := $(HANDOFF)/judged.txt
-PARASITICS := $(SIGNOFF_OUT)/parasitics
+PARASITICS := $(HANDOFF_SIGNOFF)/parasitics
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TIMED = /usr/bin/time -f "%e s, %M kB" -o $(HANDOFF_LOGS)/$(notdir $@).time
@@ -49,12 +63,12 @@ check-views: $(HANDOFF_VIEWS) $(PORT_TIMING)
 # rebuilt only for a new layout or a new sign-off run.
 $(JUDGED): FORCE
 	mkdir -p $(HANDOFF_LOGS)
-	$(PYTHON) flow/judged.py $(SIGNOFF_OUT)/report.json $(FINAL) $(FINAL_ODB) > $@.new
+	$(PYTHON) flow/judged.py $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_GDS) $(HANDOFF_ODB) > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	cat $@
 
 $(HANDOFF)/che.gds: $(JUDGED)
-	cp $(FINAL) $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF)/che.pins: flow/che.pins
 	mkdir -p $(HANDOFF)
@@ -64,7 +78,7 @@ $(HANDOFF)/che_%.spef: $(JUDGED)
 	cp $(PARASITICS)/$*.spef $@
 
 $(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_physical.v &: $(JUDGED) flow/views_layout.tcl
-	CHE_ODB=$(FINAL_ODB) CHE_VIEWS=$(HANDOFF) /usr/bin/time -f "%e s, %M kB" -o $(HANDOFF_LOGS)/che.lef.time \
+	CHE_ODB=$(HANDOFF_ODB) CHE_VIEWS=$(HANDOFF) /usr/bin/time -f "%e s, %M kB" -o $(HANDOFF_LOGS)/che.lef.time \
 	  $(OPENROAD) -no_init -exit -threads 1 flow/views_layout.tcl > $(HANDOFF_LOGS)/che.lef.log 2>&1
 	cp $(HANDOFF_LOGS)/che.lef.time $(HANDOFF_LOGS)/che.v.time
 	cp $(HANDOFF_LOGS)/che.lef.time $(HANDOFF_LOGS)/che_physical.v.time
@@ -74,10 +88,10 @@ $(HANDOFF)/che.lef $(HANDOFF)/che.v $(HANDOFF)/che_physical.v &: $(JUDGED) flow/
 # bus types and pins with their capacitance. One session a corner, with only that corner's
 # libraries loaded. flow/bound_models.py then writes every arc from the sign-off port timing of that
 # mode and corner, the latest figures into the _max model and the earliest into the _min model.
-$(HANDOFF)/work/che_%.frame.lib: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
+$(HANDOFF)/work/che_%.frame.lib: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl $(VIEW_SDC)/che_func.sdc $(VIEW_SDC)/che_shift.sdc $(VIEW_SDC)/che.sdc
 	mkdir -p $(dir $@)
-	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) \
-	  CHE_SPEF=$(PARASITICS)/$(call corner_of,$*).spef CHE_SDC=constraints/che_$(call mode_of,$*).sdc CHE_VIEW=liberty \
+	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/liberty CHE_ODB=$(HANDOFF_ODB) \
+	  CHE_SPEF=$(PARASITICS)/$(call corner_of,$*).spef CHE_SDC=$(VIEW_SDC)/che_$(call mode_of,$*).sdc CHE_VIEW=liberty \
 	  CHE_CORNER=$(call corner_of,$*) CHE_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) -no_init -exit -threads 1 flow/views.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
 
@@ -85,23 +99,23 @@ $(HANDOFF)/che_%_max.lib $(HANDOFF)/che_%_min.lib &: $(HANDOFF)/work/che_%.frame
 	$(PYTHON) flow/bound_models.py --skeleton $< --timing $(HANDOFF)/check/port_timing_$*.tsv --index "$(MODEL_LOADS)" \
 	  --name che_$* --max $(HANDOFF)/che_$*_max.lib --min $(HANDOFF)/che_$*_min.lib
 
-$(HANDOFF)/che_func_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che.sdc
-	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
-	  CHE_SDC=constraints/che_func.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
+$(HANDOFF)/che_func_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl $(VIEW_SDC)/che_func.sdc $(VIEW_SDC)/che.sdc
+	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/liberty CHE_ODB=$(HANDOFF_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
+	  CHE_SDC=$(VIEW_SDC)/che_func.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) -no_init -exit -threads 1 flow/views.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
 
-$(HANDOFF)/che_shift_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl constraints/che_shift.sdc
-	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_ODB=$(FINAL_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
-	  CHE_SDC=constraints/che_shift.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
+$(HANDOFF)/che_shift_%.sdc: $(JUDGED) flow/views.tcl flow/signoff_libraries.tcl $(VIEW_SDC)/che_shift.sdc
+	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/liberty CHE_ODB=$(HANDOFF_ODB) CHE_SPEF=$(PARASITICS)/$*.spef \
+	  CHE_SDC=$(VIEW_SDC)/che_shift.sdc CHE_VIEW=sdc CHE_CORNER=$* CHE_OUTPUT=$@ \
 	  $(TIMED) $(OPENROAD) -no_init -exit -threads 1 flow/views.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
 
 # The sign-off timing at the ports, from the delivered netlist in OpenSTA, for the models and their
 # check.
 $(HANDOFF)/check/port_timing_%.tsv: $(HANDOFF)/che.v $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/che_$(corner).spef) \
-  scripts/port_timing.tcl flow/signoff_libraries.tcl constraints/che_func.sdc constraints/che_shift.sdc constraints/che.sdc
+  scripts/port_timing.tcl flow/signoff_libraries.tcl $(VIEW_SDC)/che_func.sdc $(VIEW_SDC)/che_shift.sdc $(VIEW_SDC)/che.sdc
 	mkdir -p $(dir $@)
-	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
-	  CHE_SPEF=$(HANDOFF)/che_$(call corner_of,$*).spef CHE_SDC=constraints/che_$(call mode_of,$*).sdc \
+	CHE_LIBS="$(call corner_libs,$(call corner_of,$*))" CHE_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
+	  CHE_SPEF=$(HANDOFF)/che_$(call corner_of,$*).spef CHE_SDC=$(VIEW_SDC)/che_$(call mode_of,$*).sdc \
 	  CHE_LOADS="$$(printf '%s\n' $(MODEL_LOADS) $(MODEL_STEPS) | sort -g | tr '\n' ' ')" CHE_PORT_TIMING=$@.new \
 	  $(TIMED) sta -no_init -no_splash -threads 1 -exit scripts/port_timing.tcl > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1
 	grep -q '^port_timing: ' $(HANDOFF_LOGS)/$(notdir $@).log
@@ -114,9 +128,9 @@ SCAN_ENABLE_PATHS := $(foreach corner,SS FF,$(HANDOFF)/check/scan_enable_paths_$
 scan-enable-paths: $(SCAN_ENABLE_PATHS)
 	grep -h "^scan_en" $^
 
-$(HANDOFF)/check/scan_enable_paths_%.txt: $(HANDOFF)/che.v $(HANDOFF)/che_%.spef scripts/scan_enable_paths.tcl flow/signoff_libraries.tcl constraints/che_shift.sdc
+$(HANDOFF)/check/scan_enable_paths_%.txt: $(HANDOFF)/che.v $(HANDOFF)/che_%.spef scripts/scan_enable_paths.tcl flow/signoff_libraries.tcl $(VIEW_SDC)/che_shift.sdc
 	mkdir -p $(dir $@)
-	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(SIGNOFF_OUT)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
+	CHE_LIBS="$(call corner_libs,$*)" CHE_SIGNOFF_LIBERTY=$(HANDOFF_SIGNOFF)/liberty CHE_NETLIST=$(HANDOFF)/che.v \
 	  CHE_SPEF=$(HANDOFF)/che_$*.spef CHE_CORNER=$* \
 	  sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_paths.tcl > $@.new 2>&1
 	grep -q "^scan_en hold $*:" $@.new

@@ -1,0 +1,94 @@
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 makes the AHB-Lite response idle from the fall of ``hresetn`` (interface
+specification, Resets). In release 1.1 the two response flops of the register bank took the pin at
+the ``hclk`` edge, so ``hreadyout`` and ``hresp`` kept their value for up to one ``hclk`` period
+after the fall. The change is made as a functional ECO on the routed database of release 1.1, which
+stays frozen: its RTL, constraints and scripts are unchanged, and make still rebuilds it.
+
+Sources
+-------
+
+The changes are patches in ``eco/``, which make applies to a copy of ``rtl/``, ``tb/`` and
+``constraints/`` under ``build/eco/src`` (``make eco-sources``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``eco/che_regbank.patch``
+     - the two response flops are set and cleared asynchronously by ``hresetn``, and their next
+       state is computed in its own block with the same cases as before; the pin no longer enters
+       their next state
+   * - ``eco/che_tb.patch``
+     - the bench checks the response at the pins after each fall of ``hresetn`` at several phases
+       of ``hclk`` and in mid-traffic
+   * - ``eco/che_sdc.patch``
+     - in mode ``func``, ``hresetn`` keeps its bound of one ``clk_core`` period to every register,
+       and its path through the response flops to ``hreadyout`` and ``hresp`` is timed as an AHB
+       output instead
+
+The patched RTL goes through the flow's synthesis in the variant ``eco`` (``make eco-synth``). Its
+netlist is what the ECO's sign-off configuration compares the final netlist with, and it names the
+new flops. Synthesis of the patched RTL maps each response flop to ``DFFASRHQNx1_ASAP7_75t_L``, with
+the pin on ``SETN`` (``hreadyout``) or ``RESETN`` (``hresp``) and the other pin tied high.
+
+Plan
+----
+
+The frozen netlist computes each flop's next state in one last gate that also takes the pin (an
+OAI21 for ``hreadyout``, an OA211 for ``hresp``). Tying that input high leaves exactly the next
+state of the patched RTL, so no other gate of the frozen netlist changes. ``DFFASRHQNx1`` has no
+scan input, so a mux ahead of each new flop keeps it on its chain, selected by the same scan enable
+net, and every chain keeps its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - what
+   * - removed
+     - 2
+     - ``u_regbank.hreadyout$_SDFFE_PN1P_`` and ``u_regbank.hresp$_SDFFE_PN0P_`` (SDFHx1)
+   * - added
+     - 6
+     - ``u_regbank.hreadyout$_DFFE_PN1P_`` and ``u_regbank.hresp$_DFFE_PN0P_`` (DFFASRHQNx1), one
+       AO22x1 scan mux for each, one INVx1 for the inverted scan enable and one TIEHIx1
+   * - resized or moved
+     - 0
+     -
+
+Twelve nets lose their wires and are routed again: the clock leaf net of the two flops, their two
+outputs (the output of ``hresp`` is also the chain input of ``hreadyout``), the chain input of
+``hresp``, the two next-state nets, the scan enable net, the output of the ``hresetn`` input
+buffer, and the four new nets (the two mux outputs, the inverted scan enable and the tie net). These figures are the goals of ``signoff/che_eco.toml``. The new cells are placed
+at the old flops, which sit next to the register bank at the west edge, and only they are
+legalized, with every other cell locked.
+
+Stage
+-----
+
+``make eco-layout`` runs ``eco/response.tcl`` on the frozen ``6_final.odb`` through the flow's
+``run`` target in the variant ``eco``. It finds the flops, the reset net and the next-state gates
+by query, makes the edits, legalizes the new cells, removes the wires of the twelve nets, routes
+them incrementally, places the fillers again and connects the supplies. ``eco/response_sdc.tcl``
+writes the flow's constraints for the result, and the flow's final report and GDS steps write the
+database, netlist, SPEF and GDS of the variant ``eco`` (``make eco-finish``). The stage reads no
+parasitics, because no edit depends on timing. ``make eco-report`` times the response paths before
+and after with the parasitics of the two sign-off runs.
+
+Timing
+------
+
+The path from the ``hresetn`` pin through a flop's asynchronous set or clear to its output is
+timed in mode ``func`` as an AHB output launched at the ``hclk`` edge at which the pin is taken to
+arrive. Its bound is one ``hclk`` period less the 1.0 ns output budget and the 75 ps setup
+uncertainty, measured from the port reference register's clock arrival, as for every AHB output.
+That is about 30 ps looser than the specification's 1.5 ns from the pin, because the reference
+register's clock arrives about 105 ps after the ideal edge at the slow corner. The recovery check
+of the two flops falls under the pin's bound of one ``clk_core`` period. Their removal check is
+left out with the pin's other hold checks, because the proof ``reset_release_async`` shows that the
+flops hold 1 and OKAY whichever value they take at the release edge.

@@ -1,0 +1,218 @@
+# Run by make eco-layout through the flow's 'run' target in the variant eco, on the frozen final
+# database of the variant base. It writes 6_1_fill.odb and 6_1_fill.sdc of the variant eco, from
+# which the flow's final report and GDS steps follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc eco_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no master $name"
+  }
+  return $master
+}
+
+proc eco_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+proc eco_connect {inst pins} {
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [[$inst getMaster] getName] has no pin $pin"
+    }
+    $iterm connect $net
+  }
+}
+
+proc eco_new_inst {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name"
+  }
+  $inst setOrient R0
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc eco_new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "eco: cannot create net $name"
+  }
+  return $net
+}
+
+# The global router follows every net that changes from here on, and the fillers give way to the
+# new cells until they are placed again after routing.
+remove_fillers
+global_route -start_incremental
+
+# FROZEN CELLS
+# The pin's net has only its input buffer on it, and the logic reads the buffer's output.
+set pin_net [[$block findBTerm hresetn] getNet]
+set loads [lmap iterm [$pin_net getITerms] {$iterm getInst}]
+if {[llength $loads] != 1} {
+  error "eco: hresetn drives [llength $loads] cells, not its input buffer alone"
+}
+set reset_net [eco_net [lindex $loads 0] Y]
+
+# Each response flop, its replacement from the resynthesized netlist, and the pin that the reset
+# drives. A low SETN makes the stored value 1 and a low RESETN makes it 0, and both outputs leave
+# the flop through QN and an inverter.
+set flops {
+  {u_regbank.hreadyout$_SDFFE_PN1P_} {u_regbank.hreadyout$_DFFE_PN1P_} SETN RESETN
+  {u_regbank.hresp$_SDFFE_PN0P_} {u_regbank.hresp$_DFFE_PN0P_} RESETN SETN
+}
+
+set touched [dict create]
+dict set touched [$reset_net getName] $reset_net
+set old_cells {}
+foreach {old_name new_name reset_pin tied_pin} $flops {
+  set old [$block findInst $old_name]
+  if {$old eq "NULL"} {
+    error "eco: no instance $old_name"
+  }
+  if {[[$old getMaster] getName] ne "SDFHx1_ASAP7_75t_L"} {
+    error "eco: $old_name is [[$old getMaster] getName]"
+  }
+  lappend old_cells $old
+}
+
+# SHARED CELLS
+# The scan enable is the one net on both flops' SE pins. The new flops have no scan input, so a
+# mux ahead of each keeps it on its chain, and scan_en selects between the chain and the function.
+set scan_enable [eco_net [lindex $old_cells 0] SE]
+if {[eco_net [lindex $old_cells 1] SE] ne $scan_enable} {
+  error "eco: the two response flops have different scan enables"
+}
+set first [lindex $old_cells 0]
+lassign [$first getLocation] x0 y0
+set tie_net [eco_new_net eco_tie_high]
+set tie [eco_new_inst TIEHIx1_ASAP7_75t_R eco_tie_high $x0 $y0]
+eco_connect $tie [list H $tie_net]
+set scan_enable_n [eco_new_net eco_scan_enable_n]
+set inverter [eco_new_inst INVx1_ASAP7_75t_R eco_scan_enable_inverter $x0 $y0]
+eco_connect $inverter [list A $scan_enable Y $scan_enable_n]
+set added [list $tie $inverter]
+
+# RESPONSE FLOPS
+foreach {old_name new_name reset_pin tied_pin} $flops old $old_cells {
+  set clock [eco_net $old CLK]
+  set function [eco_net $old D]
+  set chain [eco_net $old SI]
+  set output [eco_net $old QN]
+  lassign [$old getLocation] x y
+
+  # The pin leaves the next-state gate, whose input on it is tied high, so the gate gives the
+  # next state of the resynthesized netlist.
+  set gate [eco_driver $function]
+  set moved 0
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $reset_net} {
+      $iterm connect $tie_net
+      incr moved
+    }
+  }
+  if {$moved != 1} {
+    error "eco: [$gate getName] has $moved inputs on [$reset_net getName]"
+  }
+
+  set base [lindex [split $new_name {.$}] 1]
+  set next [eco_new_net eco_${base}_next]
+  set mux [eco_new_inst AO22x1_ASAP7_75t_R eco_${base}_scan_mux $x $y]
+  eco_connect $mux [list A1 $scan_enable A2 $chain B1 $scan_enable_n B2 $function Y $next]
+
+  odb::dbInst_destroy $old
+  set flop [eco_new_inst DFFASRHQNx1_ASAP7_75t_L $new_name $x $y]
+  eco_connect $flop [list CLK $clock D $next QN $output $reset_pin $reset_net $tied_pin $tie_net]
+  lappend added $mux $flop
+  puts "eco: $old_name replaced by $new_name, $reset_pin on [$reset_net getName], next-state gate [$gate getName]"
+}
+
+# LEGAL PLACES
+# Only the new cells move: every other cell is locked while they are legalized, and the fillers
+# are placed again after routing.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ROUTING
+# Every net on a new cell, and the reset net, lose their wires and are routed again. The router's
+# steps are those of the timing ECO (flow/eco_apply.tcl), with its clip.
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [lsort [dict keys $touched]] {
+  set wire [[dict get $touched $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: net $name routed again"
+}
+global_route -end_incremental -verbose
+puts "eco: [llength $added] cells added, [llength $old_cells] removed, [dict size $touched] nets to route again"
+
+set start [clock seconds]
+set clip $::env(CHE_ECO_ROUTE_CLIP)
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_0_response_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+drt::step_dr $clip 0 3 8 0 8 0.95 3 1
+for {set step 1} {[detailed_route_num_drvs] > 0 && $step <= 16} {incr step} {
+  drt::step_dr $clip [expr {-(($step * 3) % $clip)}] 8 8 32 16 0.95 0 0
+}
+drt::step_end
+set violations [detailed_route_num_drvs]
+puts "eco: detailed routing [expr {[clock seconds] - $start}] s, $violations violations"
+if {$violations > 0} {
+  error "eco: $violations routing violations remain"
+}
+set antenna [check_antennas -report_file $::env(REPORTS_DIR)/6_0_response_antenna.rpt]
+if {$antenna} {
+  error "eco: $antenna nets break the antenna rule"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
