@@ -318,6 +318,64 @@ a reset of 3 cycles, also passed, so the specification's minimum has one cycle o
 proof is on the RTL. A hazard in the gate-level logic in front of the two flops, while the pin changes, is not
 covered, and neither is test mode.
 
+Response flops of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the ECO of release 1.2 (``doc/eco.rst``) the two flops are set and cleared asynchronously by
+the pin. ``make eco-proofs`` runs every proof of ``tests/formal/prove`` on the patched copy
+(``--rtl build/eco/src``), and adds the harness ``tests/formal/reset_release_async.sv``, which only
+that copy holds. The proof script turns the asynchronous set into a synchronous one
+(``async2sync``, after the clock gates are made enables): in a cycle in which the pin is low the
+flops show their set value, and the edge that ends the cycle loads it. The pin is low at the flops
+from the fall on. At the release edge a free sample chooses whether the flops miss the release and
+load the set value again or take D. A fall just before an edge changes ``ready_q`` so late that
+each flop that reads it may take either value, and the harness may start right after a fall from
+any state to cover that. The premises are those of the frozen harness.
+
+The assertions are:
+
+- ``idle_in_reset``: after the falling edge and after every low edge, ``hreadyout`` is 1 and
+  ``hresp`` is OKAY.
+- ``idle_at_release``: after the release edge, whichever value the flops took there.
+- ``idle_while_held``: after every edge while the host reset synchronizer still holds the bank,
+  except after an address phase to the slave, since such a transfer is legally held in wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - engine
+     - result
+   * - ``reset_release_async``
+     - abc pdr, traces by z3
+     - PASS, unbounded
+   * - ``reset_release_async_induction``
+     - smtbmc z3, k-induction, depth 3
+     - PASS, unbounded
+   * - ``reset_release_async_reach``: asserts that the end of the synchronizer's hold is not reached
+     - smtbmc z3, BMC, depth 12
+     - FAIL at step 5, as expected
+   * - ``reset_release_async_busy_master``: ``master_idle`` dropped
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 4, as expected
+   * - ``reset_release_async_short``: a reset of 2 cycles
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 2, as expected
+   * - ``reset_release_async_bypass``: ``test_mode`` at 1
+     - abc pdr
+     - FAIL on ``idle_at_release`` at step 4, as expected
+   * - ``reset_release_async_no_pin``: the flops without the pin, starting with the pin high
+     - abc pdr
+     - FAIL on ``idle_in_reset`` at step 1, as expected
+   * - ``reset_release_async_set_at_edge``: the set taken at the edge, as in release 1.1
+     - abc pdr
+     - FAIL on ``idle_in_reset`` at step 1, as expected
+
+The 17 proofs of the frozen RTL give the same results on the patched copy, so ``make eco-proofs``
+ends with 25 of 25 as expected, in about 5 minutes. The proof covers the window up to the end of
+the synchronized reset. That the response stays idle from there until the first transfer is left to
+the bench, and a gate-level glitch on the two outputs while the pin changes is not covered.
+
 Not covered by the bench
 ------------------------
 

@@ -106,7 +106,7 @@ if {[eco_net [lindex $old_cells 1] SE] ne $scan_enable} {
 set first [lindex $old_cells 0]
 lassign [$first getLocation] x0 y0
 set tie_net [eco_new_net eco_tie_high]
-set tie [eco_new_inst TIEHIx1_ASAP7_75t_R eco_tie_high $x0 $y0]
+set tie [eco_new_inst TIEHIx1_ASAP7_75t_R eco_tie $x0 $y0]
 eco_connect $tie [list H $tie_net]
 set scan_enable_n [eco_new_net eco_scan_enable_n]
 set inverter [eco_new_inst INVx1_ASAP7_75t_R eco_scan_enable_inverter $x0 $y0]
