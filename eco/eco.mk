@@ -116,6 +116,7 @@ $(ECO_SRC)/constraints/che.sdc $(ECO_SRC)/constraints/che_func.sdc $(ECO_SRC)/co
 ci-eco: $(ECO_SOURCES)
 	signoff run signoff/che_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 4
 	$(MAKE) --no-print-directory eco-four-state
+	$(MAKE) --no-print-directory eco-bench-frozen
 
 # REPORT
 # The response paths before and after the ECO at SS and FF, each layout with the parasitics and
@@ -134,3 +135,22 @@ eco-report:
 	    $(OPENROAD) -no_init -exit -threads 4 eco/response_report.tcl > $(ECO_REPORT)/after_$$corner.txt 2>&1 || exit 1; \
 	done
 	grep -h "^response:" $(ECO_REPORT)/*.txt
+
+# PATCHED BENCH ON THE FROZEN RTL
+# The patched bench must fail on the frozen RTL, whose response flops take hresetn at the hclk edge
+# and so keep their value until that edge. The cell models are the four-state run's.
+ECO_BENCH_FROZEN := $(ECO_DIR)/bench_frozen
+ECO_BENCH_FROZEN_RUNS := ahb reset_host reset_both
+
+.PHONY: eco-bench-frozen
+eco-bench-frozen: $(ECO_SOURCES)
+	rm -rf $(ECO_BENCH_FROZEN)
+	mkdir -p $(ECO_BENCH_FROZEN)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module che_tb \
+	  -Mdir $(ECO_BENCH_FROZEN)/obj tests/fourstate/fakeram_256x64.v tests/fourstate/ICGx1_ASAP7_75t_L.v \
+	  $(RTL_FILES) $(ECO_SRC)/tb/che_tb.sv > $(ECO_BENCH_FROZEN)/build.log 2>&1
+	for run in $(ECO_BENCH_FROZEN_RUNS); do \
+	  $(ECO_BENCH_FROZEN)/obj/Vche_tb +test=$$run +period_ns=0.9412 > $(ECO_BENCH_FROZEN)/$$run.log 2>&1; \
+	  ! tail -n 1 $(ECO_BENCH_FROZEN)/$$run.log | grep -q "BENCH PASS" || exit 1; \
+	  grep -m 1 "BENCH FAIL.*1.5 ns after hresetn fell" $(ECO_BENCH_FROZEN)/$$run.log || exit 1; \
+	done
