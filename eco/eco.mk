@@ -35,25 +35,36 @@ eco-synth: $(ECO_SOURCES)
 	$(ECO_ORFS) synth
 
 # LAYOUT
-# eco/response.tcl edits the frozen final database and routes the changed nets; eco/response_sdc.tcl
-# writes the flow's constraints for it. The flow's final report and GDS steps then run in the
-# variant eco.
+# eco/response.tcl edits the frozen final database and routes the changed nets,
+# eco/response_restore.tcl gives the frozen wiring back to nets that the router changed far from the
+# edit and fills, and eco/response_sdc.tcl writes the flow's constraints for the result. The flow's
+# final report and GDS steps then run in the variant eco.
 ECO_ODB := $(ECO_RESULTS)/6_1_fill.odb
 ECO_FINAL := $(ECO_RESULTS)/6_final.gds
 eco-layout: $(ECO_ODB)
 eco-finish: $(ECO_FINAL)
 
-# The stage reruns when the frozen database, its own scripts and settings, or the RTL and constraints
-# that it builds from change, and not for a change of the bench.
-ECO_LAYOUT_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl eco/response_sdc.tcl flow/eco.mk eco/che_regbank.patch \
-  eco/che_sdc.patch $(wildcard rtl/*.sv constraints/*.sdc)
+# The routing step reruns when the frozen database, its own script and settings, or the RTL and
+# constraints that it builds from change, and not for a change of the bench. The second step reruns
+# when the routed database or its own scripts change.
+ECO_ROUTED := $(ECO_RESULTS)/6_0_response_routed.odb
+ECO_ROUTED_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl flow/eco.mk eco/che_regbank.patch eco/che_sdc.patch \
+  $(wildcard rtl/*.sv constraints/*.sdc)
 
-$(ECO_DIR)/layout.sha: $(FINAL) FORCE
-	flow/stamp $@ $(ECO_LAYOUT_INPUTS)
+$(ECO_DIR)/routed.sha: $(FINAL) FORCE
+	flow/stamp $@ $(ECO_ROUTED_INPUTS)
 
-$(ECO_ODB): $(ECO_DIR)/layout.sha $(ECO_SOURCES)
-	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc
+$(ECO_ROUTED): $(ECO_DIR)/routed.sha
+	rm -f $@
 	$(ECO_ORFS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(PROJECT_DIR)/eco/response.tcl RUN_LOG_NAME_STEM=6_0_response run
+	test -f $@
+
+$(ECO_DIR)/layout.sha: $(ECO_ROUTED) FORCE
+	flow/stamp $@ $(ECO_ROUTED) eco/response_restore.tcl eco/response_sdc.tcl eco/che_sdc.patch $(wildcard constraints/*.sdc)
+
+$(ECO_ODB): $(ECO_DIR)/layout.sha | $(ECO_SOURCES)
+	rm -f $@ $(ECO_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/eco/response_restore.tcl RUN_LOG_NAME_STEM=6_0_response_restore run
 	test -f $@
 	$(ECO_ORFS) RUN_SCRIPT=$(PROJECT_DIR)/eco/response_sdc.tcl RUN_LOG_NAME_STEM=6_0_response_sdc run
 	test -f $(ECO_RESULTS)/6_1_fill.sdc
@@ -138,7 +149,8 @@ eco-report:
 
 # PATCHED BENCH ON THE FROZEN RTL
 # The patched bench must fail on the frozen RTL, whose response flops take hresetn at the hclk edge
-# and so keep their value until that edge. The cell models are the four-state run's.
+# and so keep their value until that edge, while its workload run passes. The clock gate is the
+# four-state run's model.
 ECO_BENCH_FROZEN := $(ECO_DIR)/bench_frozen
 ECO_BENCH_FROZEN_RUNS := ahb reset_host reset_both
 
@@ -147,10 +159,12 @@ eco-bench-frozen: $(ECO_SOURCES)
 	rm -rf $(ECO_BENCH_FROZEN)
 	mkdir -p $(ECO_BENCH_FROZEN)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module che_tb \
-	  -Mdir $(ECO_BENCH_FROZEN)/obj tests/fourstate/fakeram_256x64.v tests/fourstate/ICGx1_ASAP7_75t_L.v \
+	  -Mdir $(ECO_BENCH_FROZEN)/obj tests/cases/eco_bench_frozen/fakeram_256x64.v tests/fourstate/ICGx1_ASAP7_75t_L.v \
 	  $(RTL_FILES) $(ECO_SRC)/tb/che_tb.sv > $(ECO_BENCH_FROZEN)/build.log 2>&1
+	$(ECO_BENCH_FROZEN)/obj/Vche_tb +test=workload +period_ns=0.9412 > $(ECO_BENCH_FROZEN)/workload.log 2>&1
+	grep "^BENCH" $(ECO_BENCH_FROZEN)/workload.log | tail -n 1 | grep "BENCH PASS"
 	for run in $(ECO_BENCH_FROZEN_RUNS); do \
 	  $(ECO_BENCH_FROZEN)/obj/Vche_tb +test=$$run +period_ns=0.9412 > $(ECO_BENCH_FROZEN)/$$run.log 2>&1; \
-	  ! tail -n 1 $(ECO_BENCH_FROZEN)/$$run.log | grep -q "BENCH PASS" || exit 1; \
+	  ! grep "^BENCH" $(ECO_BENCH_FROZEN)/$$run.log | tail -n 1 | grep -q "BENCH PASS" || exit 1; \
 	  grep -m 1 "BENCH FAIL.*1.5 ns after hresetn fell" $(ECO_BENCH_FROZEN)/$$run.log || exit 1; \
 	done

@@ -1,0 +1,111 @@
+# Second step of the ECO stage (eco/response.tcl wrote the routed database). It gives the frozen
+# wiring back to nets that the router changed far from the new cells, fills and connects supplies.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_response_routed.odb ../base/6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set added [lmap name {eco_tie eco_scan_enable_inverter eco_hreadyout_scan_mux eco_hresp_scan_mux
+  {u_regbank.hreadyout$_DFFE_PN1P_} {u_regbank.hresp$_DFFE_PN0P_}} {$block findInst $name}]
+if {"NULL" in $added} {
+  error "eco: the routed database lacks a new cell"
+}
+# The nets of the stage: those on the new cells, and the output of the hresetn input buffer.
+set pin_net [[$block findBTerm hresetn] getNet]
+set reset_net [[[lindex [$pin_net getITerms] 0] getInst] findITerm Y]
+set touched [dict create]
+dict set touched [[$reset_net getNet] getName] [$reset_net getNet]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+if {[dict size $touched] != 12} {
+  error "eco: [dict size $touched] nets on the new cells and the reset buffer, not 12"
+}
+
+# FROZEN WIRES
+# The router's repair passes also reroute nets far from the change, the clock trunks among them,
+# where its own checker sees markers at its tiles' edges that the sign-off check of the frozen
+# layout does not. Every other net with no pin near the new cells gets its frozen wiring back from
+# the frozen database, and the router's checker must then find no marker near the new cells.
+proc eco_same_wire {wire frozen} {
+  if {[$wire count] != [$frozen count]} {
+    return 0
+  }
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    if {[$wire getOpcode $index] != [$frozen getOpcode $index] || [$wire getData $index] != [$frozen getData $index]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set margin [expr {15 * $dbu}]
+set xs {}
+set ys {}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+lassign $window wx1 wy1 wx2 wy2
+
+set frozen_db [odb::dbDatabase_create]
+odb::read_db $frozen_db $::env(RESULTS_DIR)/../base/6_final.odb
+set frozen_block [[$frozen_db getChip] getBlock]
+set restored 0
+set neighbours {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  set frozen_net [$frozen_block findNet [$net getName]]
+  if {$frozen_net eq "NULL"} {
+    error "eco: net [$net getName] is not in the frozen database"
+  }
+  set frozen_wire [$frozen_net getWire]
+  if {$wire eq "NULL" && $frozen_wire eq "NULL"} continue
+  if {$wire eq "NULL" || $frozen_wire eq "NULL"} {
+    error "eco: net [$net getName] has a wire in only one of the two databases"
+  }
+  if {[eco_same_wire $wire $frozen_wire]} continue
+  set near 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x >= $wx1 && $x <= $wx2 && $y >= $wy1 && $y <= $wy2} {
+      set near 1
+    }
+  }
+  if {$near} {
+    lappend neighbours [$net getName]
+    continue
+  }
+  odb::dbWire_destroy $wire
+  [odb::dbWire_create $net] append [$frozen_net getWire]
+  incr restored
+}
+puts "eco: $restored nets far from the change given their frozen wiring back"
+puts "eco: [llength $neighbours] neighbours rerouted by the router: [lsort $neighbours]"
+
+set markers $::env(REPORTS_DIR)/6_0_response_window_drc.rpt
+drt::check_drc -box $window -output_file $markers
+set stream [open $markers r]
+set found [regexp -all -line {^violation type} [read $stream]]
+close $stream
+puts "eco: $found markers near the new cells after the frozen wiring is back"
+if {$found > 0} {
+  error "eco: $found markers near the new cells, see $markers"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
