@@ -207,12 +207,14 @@ during either reset.
      - 4 ``hclk`` cycles
      - the register bank and the crossing's bus side
 
-The two response flops of the AHB-Lite slave also take ``hresetn`` straight from the pin, so that
-``hreadyout`` and ``hresp`` are idle from the first ``hclk`` edge after the pin falls. Until that
-edge they keep their value, which stands in ``signoff/pending``. The master must drive
-``htrans`` IDLE from the edge after ``hresetn`` falls until the release, as AHB-Lite asks. The
-proof that the two flops cannot resolve late at the release (``make proofs``, ``reset_release``)
-rests on that, and on a low time of at least the minimum above.
+From release 1.2 the two response flops of the AHB-Lite slave are set and cleared asynchronously
+by ``hresetn``, so that ``hreadyout`` is 1 and ``hresp`` OKAY at the pins at most 1.5 ns after the
+pin falls, at any phase of ``hclk``. The master must drive ``htrans`` IDLE from the edge after
+``hresetn`` falls until the release, as AHB-Lite asks. The proof that the two flops hold 1 and OKAY
+through the release whichever value they take at the release edge (``make eco-proofs``,
+``reset_release_async``) rests on that, and on a low time of at least the minimum above. In release
+1.1 the flops took the pin at the ``hclk`` edge, so until the first edge after the fall both
+outputs kept their value.
 
 The interface specification (Resets) gives what each reset clears. The reset pins are timed as
 asynchronous inputs: from the pin to every register they reach within one ``clk_core`` period
@@ -338,7 +340,13 @@ reverse handshake of each stream carries that stream's budget.
      - 3.0 ns in ``shift``; constant 0 in ``func``
    * - ``rst_core_n``, ``hresetn``
      - none
-     - asynchronous in ``func``, 941.18 ps from the pin inside; held high in ``shift``
+     - asynchronous in ``func``, 941.18 ps from the pin to every register inside; held high in
+       ``shift``
+   * - ``hresetn`` to ``hreadyout`` and ``hresp``
+     - ``hclk``
+     - from release 1.2, through the response flops' set and clear, timed in ``func`` as an AHB
+       output launched at the ``hclk`` edge where the pin arrives (one period less the 1.0 ns
+       budget)
    * - ``test_mode``
      - none
      - constant in each mode

@@ -51,8 +51,9 @@ The RTL is frozen at commit 68de1fb. From then on an RTL change needs a reason f
 review or a failing test. Two have been made since. Run 12 found low bits of carry-save registers
 in five places whose value reaches no output, they were removed, and the new RTL was proved equal
 to the old. The register bank's two response flops take `hresetn` from its pin, so that
-`hreadyout` and `hresp` are idle from the first `hclk` edge of a bus reset, as the AHB-Lite rule on
-reset asks (`doc/interface.rst`, Resets). The outline that 52% utilization gives on the frozen netlist after scan is derived in
+`hreadyout` and `hresp` are idle from the first `hclk` edge of a bus reset (`doc/interface.rst`,
+Resets). Release 1.2 changes them again as a functional ECO, with the frozen RTL left as it is: the
+patch `eco/che_regbank.patch` sets and clears them asynchronously from the pin (`doc/eco.rst`). The outline that 52% utilization gives on the frozen netlist after scan is derived in
 `doc/plan.rst` (Outline): die 293.22 x 146.61 um, 42,988.98 um2.
 
 ## Planned size
@@ -102,8 +103,9 @@ run.
 
 ## Hand-off views
 
-`make handoff`, after `make signoff`, builds every view into `build/handoff` from the database and
-GDS whose hashes the sign-off run recorded: the GDS, a LEF abstract (`che.lef`), Liberty timing
+`make handoff`, after `make signoff`, builds every view of release 1.2, the ECO's layout, into
+`build/handoff` from the database and GDS whose hashes its sign-off run recorded (with
+`HANDOFF_LAYOUT=base`, those of release 1.1's frozen layout): the GDS, a LEF abstract (`che.lef`), Liberty timing
 models of modes func and shift at SS, TT and FF (`che_func_SS_max.lib` with the latest figure of
 every arc and `che_func_SS_min.lib` with the earliest, and so on, read as the late and early
 library of a corner), the final netlist with and without physical cells, SPEF for each corner, the
@@ -125,6 +127,7 @@ change.
 - `doc/verification.rst`: the model, the vectors and the testbench runs
 - `doc/integration.rst`: outline, pins, supplies, clocks, resets, modes and what the views leave out
 - `doc/memory_change.rst`: the rebanking of the sample memory after the 256x128 was withdrawn
+- `doc/eco.rst`: the functional ECO of release 1.2, its patches, plan and stage
 - `runs/`: one record for each run that decided something, and `runs/runs.csv`
 
 ## Building and testing
@@ -147,11 +150,21 @@ at a bus reset, about 8 minutes, outside CI), and `make worst-paths` (the ten wo
 endpoints at SS and hold endpoints at FF of the last sign-off run in each mode, with their start and
 end units, as tables for a run record).
 
-The project's own checks in `make signoff`: `scripts/scan_shift` (every chain of the final netlist
-in shift mode), `scripts/four_state_reset` (Icarus, from all-unknown flops, both release orders),
-`scripts/clock_slew` (the slew at every pin of both clock trees, both modes, three corners, on the
-extracted layout), `scripts/check_cells` (SLVT share and utilization) and
-`scripts/check_no_256x128`. Each is seen failing on a bad input (`make test`, `make test-checks`,
+The project's own checks in `make signoff`, on the frozen layout and again on the ECO's:
+`scripts/scan_shift` (every chain of the final netlist in shift mode), `scripts/four_state_reset`
+(Icarus, from all-unknown flops, both release orders), `scripts/clock_slew` (the slew at every pin
+of both clock trees, both modes, three corners, on the extracted layout), `scripts/check_cells`
+(SLVT share and utilization) and `scripts/check_no_256x128`.
+
+The ECO of release 1.2 (`eco/eco.mk`): `make eco-sources` (the patched copy under
+`build/eco/src`), `make eco-synth`, `make eco-layout` and `make eco-finish` (the stage on the frozen
+database and the final views of the variant `eco`), `make eco-signoff` (the sign-off command on
+`signoff/che_eco.toml` and the project's checks on the ECO's layout; `make signoff` runs it),
+`make eco-proofs` and `make eco-four-state` (the proofs and the four-state run on the patched
+copy), `make eco-bench-frozen` (the patched bench on the frozen RTL, which must fail on the response
+checks) and `make eco-report` (the response paths before and after, on both sign-off runs'
+parasitics). CI runs the ECO configuration's lock, design and bench checks, the four-state run and
+`make eco-bench-frozen` beside its other checks. Each is seen failing on a bad input (`make test`, `make test-checks`,
 `make scan-shift-broken`), and `make signoff` fails when one fails.
 
 Tools that the project needs, all on the build machine: the `signoff` command (the project's
@@ -166,8 +179,16 @@ The flow's set-up step builds the memory list from the installed platform withou
   the repair that follows the tree (the plan's target is 25 ps), with the free tree the latest.
   At FF sign-off's port reference register lies 50 ps before the free-tree port registers, and the
   ECO mends the input-port hold paths that this leaves (228 buffers). Hold at FF is +1.0 ps.
-- `signoff/pending`, `ahb_reset_first_edge`: `hreadyout` and `hresp` keep their value from the
-  fall of `hresetn` to the first `hclk` edge, against the AHB-Lite rule on reset.
+- Release 1.1's frozen layout keeps its AHB-Lite miss: `hreadyout` and `hresp` keep their value
+  from the fall of `hresetn` to the first `hclk` edge. Release 1.2's ECO mends it, and the row
+  `ahb_reset_first_edge` has left `signoff/pending`.
+- The ECO's path from `hresetn` to `hreadyout` and `hresp` is timed from the ideal `hclk` edge to
+  the output budget at the port reference register, about 105 ps later at SS, so the sign-off
+  check allows about 1.53 ns where the specification promises 1.5 ns (`doc/eco.rst`, Timing).
+- The ECO's bench checks the response at every `hclk` edge after a fall of `hresetn`, 20 ps after
+  the fall included, which the RTL and the zero-delay gate simulation meet and which is stricter
+  than the specification's 1.5 ns. The proof `reset_release_async` covers the release up to the end
+  of the synchronized reset, and the bench the rest.
 - The ECO's detailed routing runs at a clip of 14 gcells, because at the router's default clip an
   ECO on this design needs more than 30 GB; it calls the router's internal step command.
 - Two control mutants survive in the sign-off command's figures. `make proofs` proves 101
