@@ -27,10 +27,10 @@ if {[dict size $touched] != 12} {
 }
 
 # FROZEN WIRES
-# The router's repair passes also reroute nets far from the change, the clock trunks among them,
-# where its own checker sees markers at its tiles' edges that the sign-off check of the frozen
-# layout does not. Every other net with no pin near the new cells gets its frozen wiring back from
-# the frozen database.
+# The router's repair passes also reroute nets that the edit does not touch, the clock trunks among
+# them, where its own checker sees markers at its tiles' edges that the sign-off check of the frozen
+# layout does not. Every such net gets its frozen wiring back from the frozen database. A net whose
+# frozen wiring then meets the new wiring near the new cells takes the router's wiring again.
 proc eco_same_wire {wire frozen} {
   if {[$wire count] != [$frozen count]} {
     return 0
@@ -41,6 +41,20 @@ proc eco_same_wire {wire frozen} {
     }
   }
   return 1
+}
+
+proc eco_copy_wire {net source} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  [odb::dbWire_create $net] append $source
+}
+
+proc eco_block {path} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  return [[$db getChip] getBlock]
 }
 
 set margin [expr {15 * $dbu}]
@@ -55,12 +69,10 @@ set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 lassign $window wx1 wy1 wx2 wy2
 
-set frozen_db [odb::dbDatabase_create]
-odb::read_db $frozen_db $::env(RESULTS_DIR)/../base/6_final.odb
-set frozen_block [[$frozen_db getChip] getBlock]
-set restored 0
-set restored_names [dict create]
-set neighbours {}
+set frozen_block [eco_block $::env(RESULTS_DIR)/../base/6_final.odb]
+set routed_block [eco_block $::env(RESULTS_DIR)/6_0_response_routed.odb]
+set restored [dict create]
+set near [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
@@ -74,47 +86,48 @@ foreach net [$block getNets] {
     error "eco: net [$net getName] has a wire in only one of the two databases"
   }
   if {[eco_same_wire $wire $frozen_wire]} continue
-  set near 0
+  eco_copy_wire $net $frozen_wire
+  dict set restored [$net getName] $net
   foreach iterm [$net getITerms] {
     lassign [[$iterm getInst] getLocation] x y
     if {$x >= $wx1 && $x <= $wx2 && $y >= $wy1 && $y <= $wy2} {
-      set near 1
+      dict set near [$net getName] 1
     }
   }
-  if {$near} {
-    lappend neighbours [$net getName]
-    continue
-  }
-  odb::dbWire_destroy $wire
-  [odb::dbWire_create $net] append [$frozen_net getWire]
-  dict set restored_names [$net getName] 1
-  incr restored
 }
-puts "eco: $restored nets far from the change given their frozen wiring back"
-puts "eco: [llength $neighbours] neighbours rerouted by the router: [lsort $neighbours]"
+puts "eco: [dict size $restored] nets that the router changed given their frozen wiring back, [dict size $near] of them with a pin within 15 um of the new cells"
 
-# A marker that names only nets of the stage, or only a net that kept its wiring, is the checker's
+# A marker that names only nets of the stage, or only nets that kept their wiring, is the checker's
 # own: the router ended without a violation, and the frozen layout passed the sign-off check. A
 # marker that names a net given its frozen wiring back is a conflict with the new wiring.
-set markers $::env(REPORTS_DIR)/6_0_response_window_drc.rpt
-drt::check_drc -box $window -output_file $markers
-set stream [open $markers r]
-set report [read $stream]
-close $stream
-set found [regexp -all -line {^violation type} $report]
-set conflicts 0
-foreach line [split $report "\n"] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name] && [dict exists $restored_names $name]} {
-      incr conflicts
-      break
+proc eco_conflicts {window markers restored} {
+  drt::check_drc -box $window -output_file $markers
+  set stream [open $markers r]
+  set report [read $stream]
+  close $stream
+  set names [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $restored $name]} {
+        dict set names $name 1
+      }
     }
   }
+  puts "eco: [regexp -all -line {^violation type} $report] markers near the new cells, on [dict size $names] nets given their frozen wiring back"
+  return [dict keys $names]
 }
-puts "eco: $found markers near the new cells, $conflicts of them on nets given their frozen wiring back"
-if {$conflicts > 0} {
-  error "eco: $conflicts markers on nets given their frozen wiring back, see $markers"
+
+set markers $::env(REPORTS_DIR)/6_0_response_window_drc.rpt
+set rerouted {}
+foreach name [eco_conflicts $window $markers $restored] {
+  eco_copy_wire [dict get $restored $name] [[$routed_block findNet $name] getWire]
+  dict unset restored $name
+  lappend rerouted $name
+}
+puts "eco: [llength $rerouted] nets keep the router's wiring: [lsort $rerouted]"
+if {[llength $rerouted] && [llength [eco_conflicts $window $markers $restored]]} {
+  error "eco: nets given their frozen wiring back still meet the new wiring, see $markers"
 }
 
 # FILL AND SUPPLIES
