@@ -84,11 +84,21 @@ Timing
 ------
 
 The path from the ``hresetn`` pin through a flop's asynchronous set or clear to its output is
-timed in mode ``func`` as an AHB output launched at the ``hclk`` edge at which the pin is taken to
-arrive. Its bound is one ``hclk`` period less the 1.0 ns output budget and the 75 ps setup
-uncertainty, measured from the port reference register's clock arrival, as for every AHB output.
-That is about 30 ps looser than the specification's 1.5 ns from the pin, because the reference
-register's clock arrives about 105 ps after the ideal edge at the slow corner. The recovery check
-of the two flops falls under the pin's bound of one ``clk_core`` period. Their removal check is
-left out with the pin's other hold checks, because the proof ``reset_release_async`` shows that the
-flops hold 1 and OKAY whichever value they take at the release edge.
+constrained in mode ``func`` as an AHB output launched at the ``hclk`` edge at which the pin is
+taken to arrive. Its bound is one ``hclk`` period less the 1.0 ns output budget and the 75 ps setup
+uncertainty, measured from the port reference register's clock arrival, as for every AHB output:
+1,529.9 ps from the pin at SS, about 30 ps looser than the specification's 1.5 ns, because the
+reference register's clock arrives about 105 ps after the ideal edge.
+
+OpenSTA leaves the arcs from a flop's set and clear pins to its output out by default
+(``sta_preset_clear_arcs_enabled``), and the sign-off timing does so too, so the sign-off command
+does not time this path. ``make eco-report`` times it with those arcs enabled, on the sign-off
+run's parasitics and libraries. In run 27 the pin reaches ``hreadyout`` in 192.1 ps and ``hresp`` in
+193.2 ps at SS (slack +1,337.8 ps), and in 99.5 and 102.6 ps at FF, well inside the 1.5 ns of the
+specification.
+
+The recovery check of the two flops falls under the pin's bound of one ``clk_core`` period to
+every register, which the sign-off command does time: at SS the pin reaches ``SETN`` and ``RESETN``
+in 45.7 and 45.8 ps, against 950.2 and 961.6 ps. Their removal check is left out with the pin's
+other hold checks, because the proof ``reset_release_async`` shows that the flops hold 1 and OKAY
+whichever value they take at the release edge.

@@ -28,7 +28,10 @@ foreach delay {max min} {
 }
 
 # FROM THE RESET PIN
-# The path from hresetn to each output, with its arrival at the pin.
+# The path from hresetn to each output, with its arrival at the pin. OpenSTA leaves the arcs from a
+# flop's asynchronous set and clear to its output out by default, and with them this path, so they
+# are enabled here.
+set sta_preset_clear_arcs_enabled 1
 foreach port {hreadyout hresp} {
   report_checks -path_delay max -from [get_ports hresetn] -to [get_ports $port] -digits 1 \
     -fields {slew cap input_pins} -unconstrained

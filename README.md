@@ -21,7 +21,26 @@ is `runs/che_final.png`.
 
 ## Status
 
-The block is **signed off**, and its current release is 1.1 (`runs/24_release_1_1.rst`): the
+The current release is 1.2 (`runs/27_release_1_2.rst`), and it is **not signed off**: one goal of
+its own ECO configuration is missed by one net. Release 1.2 is release 1.1's frozen layout with a
+functional ECO that sets and clears the AHB-Lite response flops from `hresetn`, so that
+`hreadyout` is high and `hresp` OKAY at the pins from the fall of a bus reset, as AHB-Lite asks
+(`doc/eco.rst`, `runs/26_response_eco.rst`). One `make -k -j 4 signoff ECO_SIGNOFF_ARGS=--record`
+on a clean checkout of commit 724fe04 (run 27) gave `SIGNOFF PASS che: 29 passed` on the frozen
+layout and `SIGNOFF FAIL che_eco: 28 passed; failed: goals` on the ECO's, with every project check
+passing on both layouts. The one failure is `nets_rerouted: 13 (at most 12)`: the new flop's own M2
+shapes lie on a neighbour's frozen wire, which had to be routed again, and the row stands in
+`signoff/pending`. With it there, the ECO's configuration is open, not signed off, and
+`signoff run signoff/che_eco.toml --release` does not pass (run 27). The ECO added 6 cells, removed
+2 and moved or resized none, and its timing, DRC, LVS, equivalence, bench, mutants and coverage
+all pass.
+
+Release 1.1 stays buildable: make rebuilds its frozen layout (run 27 rebuilt it from an empty build
+folder to the same bytes as run 22), `signoff/che.toml` judges it, and `make handoff
+HANDOFF_LAYOUT=base` builds its views. In that layout `hreadyout` and `hresp` keep their value from
+the fall of `hresetn` to the first `hclk` edge, which release 1.2 mends.
+
+Release 1.1 (`runs/24_release_1_1.rst`) was the
 layout of run 22 with timing models that bound the block's sign-off timing in both modes, and mode
 `shift` timed with `scan_en` free, so that the enable network and the capture cycle are timed
 (`runs/23_scan_enable_timing.rst`). Shift passed with `scan_en` timed, so the layout did not
@@ -40,10 +59,11 @@ Run 22 (`runs/22_clean_checkout.rst`) ran `make -k -j 4 signoff` on a fresh clon
 with the project's own checks passing (`make signoff` exit 0, 2 h 31 min). Its databases, from
 placement to the final layout, are the same files as those of run 18 (`runs/17_closure.rst`,
 commit 4bd56d8), and its figures equal run 18's. That layout was release 1.0
-(`runs/19_release_1_0.rst`). The table below names run 22 for the layout and runs 23 and 24 for
-the shift timing and the models. `signoff/pending` holds two items of the project's own that the
-command does not judge (the clock tree's group spread against the plan's target, and the AHB-Lite
-response in the first `hclk` edge of a bus reset).
+(`runs/19_release_1_0.rst`). The table below names run 22 for the frozen layout, runs 23 and 24 for
+the shift timing and the models, and run 27 for release 1.2's ECO layout, whose figures equal the
+frozen layout's except where the table says. `signoff/pending` holds the ECO's missed goal and one
+item of the project's own that the command does not judge (the clock tree's group spread against
+the plan's target).
 
 ## RTL freeze
 
@@ -100,6 +120,8 @@ run.
 | port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns; 3.0 ns in shift | constrained with `at_mean_arrival`; met | run 22; `scan_en` run 23 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | run 22, sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | run 22, sign-off `coverage` |
+| AHB-Lite reset response (release 1.2) | `hreadyout` high and `hresp` OKAY during a bus reset (AHB-Lite, section on reset); within 1.5 ns of the fall of `hresetn` | set and cleared by the pin: 192.1 ps at SS, 99.5 ps at FF from the pin to `hreadyout`; the ECO's bench passes 12 of 12 runs, and fails `ahb`, `reset_host` and `reset_both` on the frozen RTL; `reset_release_async` proved | run 27, `make eco-report`, sign-off `bench`, `make eco-bench-frozen`, `make eco-proofs` |
+| ECO of release 1.2 | the plan's 6 cells added, 2 removed, 0 resized, 12 nets routed again | 6 added, 2 removed, 0 resized, 0 moved, **13 nets routed again (missed by one)**; ports, pins, pin order, outline, placement and clock tree kept; every other sign-off check of `signoff/che_eco.toml` passes (28), with the same worst setup and hold as release 1.1 (SS hold +3.0 ps against +3.3) and coverage 99.4% of lines, 98.7% of branches | run 27, sign-off `frozen` and `goals` |
 
 ## Hand-off views
 
@@ -182,9 +204,12 @@ The flow's set-up step builds the memory list from the installed platform withou
 - Release 1.1's frozen layout keeps its AHB-Lite miss: `hreadyout` and `hresp` keep their value
   from the fall of `hresetn` to the first `hclk` edge. Release 1.2's ECO mends it, and the row
   `ahb_reset_first_edge` has left `signoff/pending`.
-- The ECO's path from `hresetn` to `hreadyout` and `hresp` is timed from the ideal `hclk` edge to
-  the output budget at the port reference register, about 105 ps later at SS, so the sign-off
-  check allows about 1.53 ns where the specification promises 1.5 ns (`doc/eco.rst`, Timing).
+- The ECO's path from `hresetn` through the response flops' set and clear to `hreadyout` and
+  `hresp` is not timed by the sign-off command, because OpenSTA leaves preset and clear arcs out
+  by default. `make eco-report` times it with those arcs enabled: 192.1 ps at SS and 99.5 ps at FF
+  (run 27), against the specification's 1.5 ns. The SDC's bound for it, counted from the port
+  reference register's clock, is 1,529.9 ps at SS, about 30 ps looser than 1.5 ns
+  (`doc/eco.rst`, Timing).
 - The ECO's bench checks the response at every `hclk` edge after a fall of `hresetn`, 20 ps after
   the fall included, which the RTL and the zero-delay gate simulation meet and which is stricter
   than the specification's 1.5 ns. The proof `reset_release_async` covers the release up to the end
