@@ -101,8 +101,30 @@ input on the pin tied high.
 Release checks
 --------------
 
-``signoff run signoff/che_eco.toml --release`` and ``make handoff`` ran on this build after it.
-Their lines are below.
+``signoff run signoff/che_eco.toml --release`` ran on this build from 18:02 to 18:40, beside
+``make handoff``:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   FAIL  goals        6 of 7 items passed, 0 s
+   SIGNOFF FAIL che_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+The release check fails on the same goal, and its ``record`` check held every other figure to the
+rows that run 27 recorded. ``make handoff`` (18:02 to 18:28) built every view of the ECO's layout:
+the GDS, LEF, netlists, SPEF and SDC of three corners, and the ``_max`` and ``_min`` models of both
+modes at SS, TT and FF. ``scripts/check_views`` passed on them:
+
+.. code-block:: text
+
+   check_views: func SS: hresetn is bounded, not clocked; 865.8 ps are left outside the block
+   check_views: che_func_SS_min.lib: transition worst pessimism +1.04 ps (dec_data[144] rise at 15 fF)
+   check_views: PASS
+   check_no_256x128: 19 netlists, layouts, views and databases read, 0 name the withdrawn macro
+
+The views record the ECO sign-off run's verdict (``verdict FAIL of build/signoff/che_eco/report.json``
+in ``judged.txt``). The models carry no arc from ``hresetn`` to ``hreadyout`` and ``hresp``; the
+integration notes give that path's figures (Resets).
 
 What failed or was not checked
 ------------------------------

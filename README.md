@@ -26,12 +26,15 @@ its own ECO configuration is missed by one net. Release 1.2 is release 1.1's fro
 functional ECO that sets and clears the AHB-Lite response flops from `hresetn`, so that
 `hreadyout` is high and `hresp` OKAY at the pins from the fall of a bus reset, as AHB-Lite asks
 (`doc/eco.rst`, `runs/26_response_eco.rst`). One `make -k -j 4 signoff ECO_SIGNOFF_ARGS=--record`
-on a clean checkout of commit 724fe04 (run 27) gave `SIGNOFF PASS che: 29 passed` on the frozen
+on a clean checkout (run 27: commit d7be3a5, moved to 724fe04, which changes only the ECO's restore
+step, before that step ran) gave `SIGNOFF PASS che: 29 passed` on the frozen
 layout and `SIGNOFF FAIL che_eco: 28 passed; failed: goals` on the ECO's, with every project check
 passing on both layouts. The one failure is `nets_rerouted: 13 (at most 12)`: the new flop's own M2
 shapes lie on a neighbour's frozen wire, which had to be routed again, and the row stands in
 `signoff/pending`. With it there, the ECO's configuration is open, not signed off, and
-`signoff run signoff/che_eco.toml --release` does not pass (run 27). The ECO added 6 cells, removed
+`signoff run signoff/che_eco.toml --release` fails on that goal alone (`SIGNOFF FAIL che_eco: 29
+passed; failed: goals`, run 27). `make handoff` built every view of the ECO's layout, and
+`scripts/check_views` passed on them. The ECO added 6 cells, removed
 2 and moved or resized none, and its timing, DRC, LVS, equivalence, bench, mutants and coverage
 all pass.
 
