@@ -200,6 +200,13 @@ The flow's set-up step builds the memory list from the installed platform withou
 
 ## Open items
 
+- `signoff/pending`, `che_eco:goals:nets_rerouted`: release 1.2's ECO routes 13 nets again against
+  its plan's 12. The new `DFFASRHQNx1` has M2 shapes of its own on the frozen M2 wire of `net13406`,
+  which must therefore be routed again. A site for the new flop that no other net's M2 wire
+  crosses was not tried. Release 1.2 is not signed off for this alone (`runs/26_response_eco.rst`).
+- The ECO stage's own checks in `eco/response_restore.tcl` (the 12 nets of the stage, and no
+  marker between a restored net and the new wiring) were not run on a spoiled input.
+- No gate-level simulation with delays of a bus reset on the ECO layout was run.
 - `signoff/pending`, `clock_skew`: the clock tree's register groups end 30.0 ps apart at SS after
   the repair that follows the tree (the plan's target is 25 ps), with the free tree the latest.
   At FF sign-off's port reference register lies 50 ps before the free-tree port registers, and the
