@@ -134,3 +134,12 @@ What failed or was not checked
   timing, which leaves preset and clear arcs out. ``make eco-report`` is the only timing of it.
 - The checkout moved from d7be3a5 to 724fe04 during the run, as above.
 - No gate-level simulation with delays of a bus reset was run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 10b5db7 with an empty ``HOME`` passed 7 of 7 in 32 min 6 s:
+model 1 s, unit 75 s, bench 392 s, place 1,255 s, early 143 s, test 58 s, and the ECO's checks
+(lock, design and bench of ``signoff/che_eco.toml``, the four-state run and its bad case, and the
+patched bench on the frozen RTL) 1,925 s beside the others. The commits after 10b5db7 change only
+documents and run records.
