@@ -64,17 +64,41 @@ net, and every chain keeps its length.
 Twelve nets lose their wires and are routed again: the clock leaf net of the two flops, their two
 outputs (the output of ``hresp`` is also the chain input of ``hreadyout``), the chain input of
 ``hresp``, the two next-state nets, the scan enable net, the output of the ``hresetn`` input
-buffer, and the four new nets (the two mux outputs, the inverted scan enable and the tie net). These figures are the goals of ``signoff/che_eco.toml``. The new cells are placed
-at the old flops, which sit next to the register bank at the west edge, and only they are
-legalized, with every other cell locked.
+buffer, and the four new nets (the two mux outputs, the inverted scan enable and the tie net).
+These figures are the goals of ``signoff/che_eco.toml``. The new cells go next to the old flops,
+which sit beside the register bank at the west edge, and no other cell moves.
+
+Places
+------
+
+The new flop has M2 shapes of its own on each of the six M2 tracks inside its row, which the scan
+flop that it replaces has not. Where a frozen M2 wire of another net crosses its site, that net would
+have to be routed again, a thirteenth. Release 1.2's first layout (run 27) met this: legalized at
+the old flop, ``hreadyout``'s new flop stood on the frozen M2 wire of ``net13406``.
+
+``eco/response_places.tcl`` therefore chooses each new cell's place itself, on the frozen database
+with the twelve nets' wires removed. A place is a run of free sites in a row, with the cell in the
+row's orientation, where no M1 or M2 shape of another net comes within 31 nm along a track
+(M2's end-to-end spacing) or 10 nm across it (less than a track's spacing) of the cell's own M1
+and M2 shapes. Each flop takes the nearest such place to its old one, by the distance between
+lower-left corners; each scan mux the nearest to its flop; the inverter and the tie cell the
+nearest to the two flops. Of the two orders of the flops, the stage takes the one with the smaller
+summed distance of the six cells. The router's checker (``drt::check_drc``) then judges the new
+cells where they stand, 2 um round them; a place that it marks is left, and the cells are placed
+again, at most eight times.
+
+``make eco-places-bad`` runs the same step with the other nets' shapes left out of the choice, and
+must see the checker mark a place and the step leave it.
 
 Stage
 -----
 
 ``make eco-layout`` runs ``eco/response.tcl`` on the frozen ``6_final.odb`` through the flow's
 ``run`` target in the variant ``eco``. It finds the flops, the reset net and the next-state gates
-by query, makes the edits, legalizes the new cells, removes the wires of the twelve nets, routes
-them incrementally, places the fillers again and connects the supplies. ``eco/response_sdc.tcl``
+by query, makes the edits, removes the wires of the twelve nets, places the new cells (Places,
+above), routes the twelve nets incrementally, and writes the routed database.
+``eco/response_restore.tcl`` gives the frozen wiring back to every other net that the router
+changed, places the fillers again and connects the supplies. ``eco/response_sdc.tcl``
 writes the flow's constraints for the result, and the flow's final report and GDS steps write the
 database, netlist, SPEF and GDS of the variant ``eco`` (``make eco-finish``). The stage reads no
 parasitics, because no edit depends on timing. ``make eco-report`` times the response paths before

@@ -48,7 +48,7 @@ eco-finish: $(ECO_FINAL)
 # constraints that it builds from change, and not for a change of the bench. The second step reruns
 # when the routed database or its own scripts change.
 ECO_ROUTED := $(ECO_RESULTS)/6_0_response_routed.odb
-ECO_ROUTED_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl flow/eco.mk eco/che_regbank.patch eco/che_sdc.patch \
+ECO_ROUTED_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl eco/response_places.tcl flow/eco.mk eco/che_regbank.patch eco/che_sdc.patch \
   $(wildcard rtl/*.sv constraints/*.sdc)
 
 $(ECO_DIR)/routed.sha: $(FINAL) FORCE
@@ -76,6 +76,20 @@ $(ECO_FINAL): $(ECO_ODB)
 	$(ECO_ORFS) do-gds
 	test -f $@
 
+# PLACES ON A BAD INPUT
+# The place step with the shapes of other nets left out of the choice, on the frozen database: the
+# router's checker must mark a new cell where it meets a frozen wire, and that place is left.
+ECO_PLACES_BAD := $(ECO_DIR)/places_bad.log
+.PHONY: eco-places-bad
+eco-places-bad: $(ECO_SOURCES) $(FINAL)
+	rm -f $(ECO_PLACES_BAD)
+	$(ORFS) FLOW_VARIANT=eco_places_bad RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(ECO_SDC) CHE_ECO_SDC=$(ECO_SDC) \
+	  CHE_ECO_PLACES_CLEAR=0 CHE_ECO_PLACES_ONLY=1 RUN_SCRIPT=$(PROJECT_DIR)/eco/response.tcl \
+	  RUN_LOG_NAME_STEM=6_0_response_places_bad run > $(ECO_PLACES_BAD) 2>&1
+	grep -E "^eco: places round 1, .*, [1-9][0-9]* new cells marked" $(ECO_PLACES_BAD)
+	grep -E "^eco: .* marked at " $(ECO_PLACES_BAD)
+	grep -E "^eco: places round [2-8], .*, 0 new cells marked" $(ECO_PLACES_BAD)
+
 # PROOFS AND FOUR-STATE RESET
 # Every proof of tests/formal/prove on the patched copy, those of the asynchronous response flops
 # included. The four-state reset simulation patches its own copy of the RTL, and must still fail
@@ -100,7 +114,7 @@ ECO_SIGNOFF_ARGS ?=
 ECO_FINAL_ODB := $(ECO_FINAL:.gds=.odb)
 
 .PHONY: eco-signoff eco-signoff-run eco-scan-shift eco-clock-slew eco-check-cells
-eco-signoff: eco-signoff-run eco-scan-shift eco-clock-slew eco-check-cells eco-four-state
+eco-signoff: eco-signoff-run eco-scan-shift eco-clock-slew eco-check-cells eco-four-state eco-places-bad
 
 eco-signoff-run eco-scan-shift eco-clock-slew eco-check-cells: $(ECO_FINAL)
 

@@ -83,6 +83,7 @@ set flops {
 }
 
 set touched [dict create]
+set old_flop_places [dict create]
 dict set touched [$reset_net getName] $reset_net
 set old_cells {}
 foreach {old_name new_name reset_pin tied_pin} $flops {
@@ -140,6 +141,7 @@ foreach {old_name new_name reset_pin tied_pin} $flops old $old_cells {
   set mux [eco_new_inst AO22x1_ASAP7_75t_R eco_${base}_scan_mux $x $y]
   eco_connect $mux [list A1 $scan_enable A2 $chain B1 $scan_enable_n B2 $function Y $next]
 
+  dict set old_flop_places $new_name [list $x $y]
   odb::dbInst_destroy $old
   set flop [eco_new_inst DFFASRHQNx1_ASAP7_75t_L $new_name $x $y]
   eco_connect $flop [list CLK $clock D $next QN $output $reset_pin $reset_net $tied_pin $tie_net]
@@ -147,30 +149,9 @@ foreach {old_name new_name reset_pin tied_pin} $flops old $old_cells {
   puts "eco: $old_name replaced by $new_name, $reset_pin on [$reset_net getName], next-state gate [$gate getName]"
 }
 
-# LEGAL PLACES
-# Only the new cells move: every other cell is locked while they are legalized, and the fillers
-# are placed again after routing.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts [format "eco: %s %s at (%.3f, %.3f)" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# ROUTING
-# Every net on a new cell, and the reset net, lose their wires and are routed again. The router's
-# steps are those of the timing ECO (flow/eco_apply.tcl), with its clip.
+# STAGE NETS
+# Every net on a new cell, and the reset net, lose their wires and are routed again, so that the
+# places below are judged against the wiring that stays.
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -186,6 +167,38 @@ foreach name [lsort [dict keys $touched]] {
   }
   puts "eco: net $name routed again"
 }
+
+# PLACES
+# A new cell goes on free sites where no wire of a net outside the stage comes near its own M1 and
+# M2 shapes. The new flop has M2 shapes on each of the six M2 tracks inside its row, which the scan
+# flop that stood there has not, so a frozen M2 wire across its site would have to be routed again.
+# The router's checker then judges the new cells against the wiring that stays, and a place that
+# it marks is left for the next one. Every other cell stays where it is.
+source [file join [file dirname [info script]] response_places.tcl]
+set margin [expr {15 * $dbu}]
+lassign [[lindex $old_cells 0] getLocation] rx ry
+set window [list [expr {$rx - $margin}] [expr {$ry - $margin}] [expr {$rx + $margin}] [expr {$ry + $margin}]]
+set foreign [eco_foreign_shapes $block $window [dict values $touched]]
+set occupied [eco_occupied $block $window $added]
+set rows [eco_rows $block $window]
+puts "eco: [dict get $foreign count] M1 and M2 shapes of other nets, [dict get $occupied count] cells and [llength $rows] rows within 15 um"
+set places [eco_place $block $added $old_flop_places $rows $occupied $foreign $window \
+  $::env(REPORTS_DIR)/6_0_response_places_drc.rpt]
+check_placement -verbose
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  puts [format "eco: %s %s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+}
+
+# CHE_ECO_PLACES_ONLY=1 ends the stage here, for make eco-places-bad.
+if {[info exists ::env(CHE_ECO_PLACES_ONLY)] && $::env(CHE_ECO_PLACES_ONLY)} {
+  puts "eco: places only, no routing"
+  exit 0
+}
+
+# ROUTING
+# The router's steps are those of the timing ECO (flow/eco_apply.tcl), with its clip.
 global_route -end_incremental -verbose
 puts "eco: [llength $added] cells added, [llength $old_cells] removed, [dict size $touched] nets to route again"
 
