@@ -97,8 +97,20 @@ Stage
 ``run`` target in the variant ``eco``. It finds the flops, the reset net and the next-state gates
 by query, makes the edits, removes the wires of the twelve nets, places the new cells (Places,
 above), routes the twelve nets incrementally, and writes the routed database.
-``eco/response_restore.tcl`` gives the frozen wiring back to every other net that the router
-changed, places the fillers again and connects the supplies. ``eco/response_sdc.tcl``
+
+While the router runs, every other routed net is held (``eco/response_hold.tcl``): it is made
+special, with its frozen shapes as special wires, so that the router treats them as fixed shapes
+that it may neither move nor rip up, and routes the twelve nets round them. The step checks that
+each net's special wires have exactly its wire's shapes. After routing each held net is plain
+again and takes its wiring from the frozen database. Without this, the router's repair passes
+rerouted 60 to 70 other nets (run 26, and run 28's first attempt): at markers that its own checker
+finds at its tiles' edges in the unchanged wiring, and next to the new wiring, where the twelve
+nets then took tracks that those neighbours' frozen wiring needs.
+
+``eco/response_restore.tcl`` then compares every other net's wiring with the frozen database and
+gives the frozen wiring back to any that differs (with the wiring held, none should), checks the
+window round the new cells with the router's checker, places the fillers again and connects the
+supplies. ``eco/response_sdc.tcl``
 writes the flow's constraints for the result, and the flow's final report and GDS steps write the
 database, netlist, SPEF and GDS of the variant ``eco`` (``make eco-finish``). The stage reads no
 parasitics, because no edit depends on timing. ``make eco-report`` times the response paths before

@@ -48,7 +48,7 @@ eco-finish: $(ECO_FINAL)
 # constraints that it builds from change, and not for a change of the bench. The second step reruns
 # when the routed database or its own scripts change.
 ECO_ROUTED := $(ECO_RESULTS)/6_0_response_routed.odb
-ECO_ROUTED_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl eco/response_places.tcl flow/eco.mk eco/che_regbank.patch eco/che_sdc.patch \
+ECO_ROUTED_INPUTS = $(FINAL:.gds=.odb) eco/response.tcl eco/response_places.tcl eco/response_places_check.tcl eco/response_hold.tcl eco/response_route.tcl flow/eco.mk eco/che_regbank.patch eco/che_sdc.patch \
   $(wildcard rtl/*.sv constraints/*.sdc)
 
 $(ECO_DIR)/routed.sha: $(FINAL) FORCE

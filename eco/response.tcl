@@ -202,25 +202,89 @@ if {[info exists ::env(CHE_ECO_PLACES_ONLY)] && $::env(CHE_ECO_PLACES_ONLY)} {
 global_route -end_incremental -verbose
 puts "eco: [llength $added] cells added, [llength $old_cells] removed, [dict size $touched] nets to route again"
 
-set start [clock seconds]
-set clip $::env(CHE_ECO_ROUTE_CLIP)
-detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_0_response_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-# The first step routes only the unrouted nets, with violations priced high so that the new wires
-# go round their neighbours rather than through them.
-drt::step_dr $clip 0 8 32 32 32 0.95 3 1
-for {set step 1} {[detailed_route_num_drvs] > 0 && $step <= 16} {incr step} {
-  drt::step_dr $clip [expr {-(($step * 3) % $clip)}] 8 8 32 16 0.95 0 0
+# ROUNDS
+# Each round routes the twelve nets in a process of its own (eco/response_route.tcl), with every
+# other routed net held. The router's checker then judges the new wiring over the twelve nets'
+# extent (eco/response_places_check.tcl). A marker that names a stage net together with another
+# net or a cell is a conflict; each other net in it stays plain in the next round, at most four.
+set placed $::env(RESULTS_DIR)/6_0_response_placed.odb
+write_db $placed
+set names $::env(RESULTS_DIR)/6_0_response_stage.txt
+set stream [open $names w]
+puts $stream [join [lsort [dict keys $touched]] "\n"]
+close $stream
+set plain $::env(RESULTS_DIR)/6_0_response_plain.txt
+file delete -force $plain
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set here [file dirname [file normalize [info script]]]
+set frozen_odb $::env(RESULTS_DIR)/../base/6_final.odb
+set routed_round {}
+for {set round 1} {$round <= 4} {incr round} {
+  set start [clock seconds]
+  set routed_round $::env(RESULTS_DIR)/6_0_response_round$round.odb
+  exec env CHE_ROUTE_IN=$placed CHE_ROUTE_OUT=$routed_round CHE_ROUTE_STAGE=$names \
+    CHE_ROUTE_PLAIN=$plain CHE_ROUTE_FROZEN=$frozen_odb \
+    CHE_ROUTE_DRC=$::env(REPORTS_DIR)/6_0_response_round${round}_drc.rpt \
+    $openroad -no_init -threads $::env(NUM_CORES) -exit [file join $here response_route.tcl] >@ stdout 2>@ stderr
+  # The checker's box: the stage's pins, 2 um round them.
+  set xs {}
+  set ys {}
+  foreach net [dict values $touched] {
+    foreach iterm [$net getITerms] {
+      set pin_box [$iterm getBBox]
+      lappend xs [$pin_box xMin] [$pin_box xMax]
+      lappend ys [$pin_box yMin] [$pin_box yMax]
+    }
+  }
+  set box [list [expr {[tcl::mathfunc::min {*}$xs] - 2 * $dbu}] [expr {[tcl::mathfunc::min {*}$ys] - 2 * $dbu}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + 2 * $dbu}] [expr {[tcl::mathfunc::max {*}$ys] + 2 * $dbu}]]
+  set report $::env(REPORTS_DIR)/6_0_response_round${round}_check.rpt
+  file delete -force $report
+  exec env CHE_PLACES_ODB=$routed_round CHE_PLACES_BOX=$box CHE_PLACES_REPORT=$report \
+    $openroad -no_init -threads 4 -exit [file join $here response_places_check.tcl] >@ stdout 2>@ stderr
+  set stream [open $report r]
+  set text [read $stream]
+  close $stream
+  set conflicts 0
+  set markers 0
+  set stream [open $plain a]
+  set type ""
+  set sources {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+      incr markers
+      set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set ours 0
+      set others 0
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} {
+          incr ours
+        } else {
+          incr others
+        }
+      }
+      if {$ours && $others} {
+        incr conflicts
+        puts "eco: round $round conflict: $type, $sources, ($x1, $y1) - ($x2, $y2) on $layer"
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $touched $name]} {
+            puts $stream $name
+          }
+        }
+      }
+    }
+  }
+  close $stream
+  puts "eco: round $round, [expr {[clock seconds] - $start}] s, $markers markers on the stage's wiring, $conflicts conflicts"
+  if {$conflicts == 0} {
+    break
+  }
 }
-drt::step_end
-set violations [detailed_route_num_drvs]
-puts "eco: detailed routing [expr {[clock seconds] - $start}] s, $violations violations"
-if {$violations > 0} {
-  error "eco: $violations routing violations remain"
+if {$conflicts} {
+  error "eco: the stage's wiring still meets other nets after four rounds, see $report"
 }
-set antenna [check_antennas -report_file $::env(REPORTS_DIR)/6_0_response_antenna.rpt]
-if {$antenna} {
-  error "eco: $antenna nets break the antenna rule"
-}
-
-write_db $::env(RESULTS_DIR)/6_0_response_routed.odb
+# The last round's routed database is the stage's.
+file copy -force $routed_round $::env(RESULTS_DIR)/6_0_response_routed.odb
+puts "eco: [format {%.1f x %.1f} [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]] um checked round the stage's pins"

@@ -4,6 +4,8 @@
 # router's checker then judges the new cells where they stand, and a place that it marks is not
 # taken again.
 
+set ::eco_places_dir [file dirname [file normalize [info script]]]
+
 # Distances in database units (nm) from a cell's own shape to another net's shape: along a track,
 # the end-to-end spacing of M2 (0.031 um); across it, less than one track's spacing (0.018 um), so
 # that a wire on the neighbouring track is allowed and one on the same track is not.
@@ -294,7 +296,16 @@ proc eco_place {block added old_places rows occupied foreign window report} {
     set margin [expr {2 * $dbu}]
     set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
       [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-    drt::check_drc -box $box -output_file $report
+    # The checker runs in a process of its own: in this session the router would keep the design
+    # that it reads now, and route from it after the other nets are held.
+    set placed [file rootname $report].odb
+    write_db $placed
+    file delete -force $report
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    exec env CHE_PLACES_ODB=$placed CHE_PLACES_BOX=$box CHE_PLACES_REPORT=$report \
+      $openroad -no_init -threads 4 -exit [file join $::eco_places_dir response_places_check.tcl] \
+      >@ stdout 2>@ stderr
+    file delete -force $placed
     set stream [open $report r]
     set text [read $stream]
     close $stream

@@ -1,5 +1,6 @@
 # Second step of the ECO stage (eco/response.tcl wrote the routed database). It gives the frozen
-# wiring back to nets that the router changed far from the new cells, fills and connects supplies.
+# wiring back to any net outside the stage whose wiring differs from the frozen database (the
+# routing step holds those nets, so none should), fills and connects supplies.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_response_routed.odb ../base/6_final.sdc
 set block [ord::get_db_block]
@@ -27,10 +28,11 @@ if {[dict size $touched] != 12} {
 }
 
 # FROZEN WIRES
-# The router's repair passes also reroute nets that the edit does not touch, the clock trunks among
-# them, where its own checker sees markers at its tiles' edges that the sign-off check of the frozen
-# layout does not. Every such net gets its frozen wiring back from the frozen database. A net whose
-# frozen wiring then meets the new wiring near the new cells takes the router's wiring again.
+# Without held wiring, the router's repair passes also rerouted nets that the edit does not touch,
+# the clock trunks among them, where its own checker sees markers at its tiles' edges that the
+# sign-off check of the frozen layout does not. Every such net gets its frozen wiring back from the
+# frozen database. A net whose frozen wiring then meets the new wiring near the new cells takes the
+# router's wiring again.
 proc eco_same_wire {wire frozen} {
   if {[$wire count] != [$frozen count]} {
     return 0
