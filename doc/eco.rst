@@ -72,19 +72,19 @@ Places
 ------
 
 The new flop has M2 shapes of its own on each of the six M2 tracks inside its row, which the scan
-flop that it replaces has not. Where a frozen M2 wire of another net crosses its site, that net would
-have to be routed again, a thirteenth. Release 1.2's first layout (run 27) met this: legalized at
-the old flop, ``hreadyout``'s new flop stood on the frozen M2 wire of ``net13406``.
+flop that it replaces has not. Where a frozen M2 wire of another net crosses its site, that net
+would have to be routed again, a thirteenth. Release 1.2's first layout (run 27) met this: legalized
+at the old flop, ``hreadyout``'s new flop stood on the frozen M2 wire of ``net13406``.
 
 ``eco/response_places.tcl`` therefore chooses each new cell's place itself, on the frozen database
 with the twelve nets' wires removed. A place is a run of free sites in a row, with the cell in the
-row's orientation, where no M1 or M2 shape of another net comes within 31 nm along a track
-(M2's end-to-end spacing) or 10 nm across it (less than a track's spacing) of the cell's own M1
-and M2 shapes. Each flop takes the nearest such place to its old one, by the distance between
-lower-left corners; each scan mux the nearest to its flop; the inverter and the tie cell the
-nearest to the two flops. Of the two orders of the flops, the stage takes the one with the smaller
-summed distance of the six cells. The router's checker (``drt::check_drc``) then judges the new
-cells where they stand, 2 um round them; a place that it marks is left, and the cells are placed
+row's orientation, where no M1 or M2 shape of another net comes within 31 nm along a track (M2's
+end-to-end spacing) or 10 nm across it (less than a track's spacing) of the cell's own M1 and M2
+shapes. Each flop takes the nearest such place to its old one, by the distance between lower-left
+corners; each scan mux the nearest to its flop; the inverter and the tie cell the nearest to the two
+flops. Of the two orders of the flops, the stage takes the one with the smaller summed distance of
+the six cells. The router's checker (``drt::check_drc``, in a process of its own) then judges the
+new cells where they stand, 2 um round them; a place that it marks is left, and the cells are placed
 again, at most eight times.
 
 ``make eco-places-bad`` runs the same step with the other nets' shapes left out of the choice, and
@@ -96,21 +96,43 @@ Stage
 ``make eco-layout`` runs ``eco/response.tcl`` on the frozen ``6_final.odb`` through the flow's
 ``run`` target in the variant ``eco``. It finds the flops, the reset net and the next-state gates
 by query, makes the edits, removes the wires of the twelve nets, places the new cells (Places,
-above), routes the twelve nets incrementally, and writes the routed database.
+above), global-routes the twelve nets incrementally, routes them in detail in rounds (below), and
+writes the routed database.
 
-While the router runs, every other routed net is held (``eco/response_hold.tcl``): it is made
-special, with its frozen shapes as special wires, so that the router treats them as fixed shapes
-that it may neither move nor rip up, and routes the twelve nets round them. The step checks that
-each net's special wires have exactly its wire's shapes. After routing each held net is plain
-again and takes its wiring from the frozen database. Without this, the router's repair passes
-rerouted 60 to 70 other nets (run 26, and run 28's first attempt): at markers that its own checker
-finds at its tiles' edges in the unchanged wiring, and next to the new wiring, where the twelve
-nets then took tracks that those neighbours' frozen wiring needs.
+Routing rounds
+--------------
+
+The twelve nets are routed in rounds, each an OpenROAD process of its own
+(``eco/response_route.tcl``) that reads the placed database. In a round, every other routed net is
+held (``eco/response_hold.tcl``): it is made special, with its frozen shapes as special wires and
+its cell pins taken off it, so that the router sees fixed shapes that it may neither move nor rip
+up, and routes the twelve nets round them. The step checks that each net's special wires have
+exactly its wire's shapes. After routing, each held net is plain again, with its pins and its
+wiring from the frozen database. Without this, the router's repair passes rerouted 60 to 70 other
+nets (run 26, and the first attempt of run 28): at markers that its own checker finds at its tiles'
+edges in the unchanged wiring, and next to the new wiring, where the twelve nets then took tracks
+that those neighbours' frozen wiring needs.
+
+Three things of the router shaped this:
+
+- It keeps the design that it first reads for the rest of the session, so a check with its checker
+  before the nets are held would make it route from the unheld design. The places check
+  (``eco/response_places_check.tcl``) and every round therefore run in processes of their own.
+- Its last step cannot write access points for the pins of a special net: it stops on a port of
+  one (DRT-0300), and crashes in ``dbITerm::setAccessPoint`` on a cell pin of one. The 675 port
+  nets are therefore not held, and the held nets' cell pins leave them while the router runs.
+  The held nets also lose their global-routing guides, which the router would stop on (DRT-0218)
+  and which no later step reads.
+- It does not price some rules against held wiring, M2's corner spacing among them. After each
+  round the router's checker judges the box of the twelve nets' pins, 2 um round it, in the round's
+  database with every net plain again. A marker that names a stage net together with another net
+  or a cell is a conflict, and each such other net stays plain in the next round, so that the
+  router prices it; at most four rounds.
 
 ``eco/response_restore.tcl`` then compares every other net's wiring with the frozen database and
-gives the frozen wiring back to any that differs (with the wiring held, none should), checks the
-window round the new cells with the router's checker, places the fillers again and connects the
-supplies. ``eco/response_sdc.tcl``
+gives the frozen wiring back to any that differs (the port nets, and a neighbour left plain that a
+repair step rerouted), checks the window of 15 um round the new cells with the router's checker,
+places the fillers again and connects the supplies. ``eco/response_sdc.tcl``
 writes the flow's constraints for the result, and the flow's final report and GDS steps write the
 database, netlist, SPEF and GDS of the variant ``eco`` (``make eco-finish``). The stage reads no
 parasitics, because no edit depends on timing. ``make eco-report`` times the response paths before

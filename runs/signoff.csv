@@ -34,8 +34,8 @@ che_eco,exceptions,15
 che_eco,hold_slack_ns,0.001044
 che_eco,max_delays_ns,0.94118
 che_eco,period_ns,0.94118
-che_eco,power_mw,76.8998
+che_eco,power_mw,76.8997
 che_eco,setup_slack_ns,0.00999
 che_eco,synth_cells,99323
 che_eco,timed_endpoints,76221
-che_eco,wire_length_um,561135
+che_eco,wire_length_um,561137
