@@ -90,6 +90,18 @@ eco-places-bad: $(ECO_SOURCES) $(FINAL)
 	grep -E "^eco: .* marked at " $(ECO_PLACES_BAD)
 	grep -E "^eco: places round [2-8], .*, 0 new cells marked" $(ECO_PLACES_BAD)
 
+# PICTURE
+# A close-up of the new cells and their wiring on the ECO's final layout, for the run record.
+ECO_PICTURE ?= runs/che_eco_response.png
+ECO_PICTURE_WINDOW ?= 2.5 53 7.5 58
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)
+	mkdir -p build/picture
+	CHE_ODB=$(ECO_FINAL_ODB) CHE_DEF=build/picture/eco_6_final.def $(OPENROAD) -no_init -exit -threads 1 flow/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py layout build/picture/eco_6_final.def $(ECO_PICTURE) \
+	  $$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed -n "s/^[A-Z_]*: //p") \
+	  --window $(ECO_PICTURE_WINDOW) --generator "make eco-picture (flow/picture.py)"
+
 # PROOFS AND FOUR-STATE RESET
 # Every proof of tests/formal/prove on the patched copy, those of the asynchronous response flops
 # included. The four-state reset simulation patches its own copy of the RTL, and must still fail

@@ -48,7 +48,10 @@ def layout_picture(arguments):
     view.max_hier()
 
     colours = {"OUTLINE": 0x3060c0, "M9": 0xe0a020, "M5.PIN": 0xd02020, "M4.PIN": 0xd02020}
-    if arguments.routed:
+    if arguments.window:
+        # A close-up: cell outlines as frames, and the wiring from M1 to M4 over them.
+        colours = {"OUTLINE": 0x3060c0, "M1": 0xc0c0c0, "M2": 0x40a040, "M3": 0x4040d0, "M4": 0xb060b0}
+    elif arguments.routed:
         # Filler cells cover every row of a routed layout, so the outlines would hide the wiring.
         del colours["OUTLINE"]
         colours.update({"M2": 0x90c090, "M3": 0x9090d0, "M4": 0xc0a0c0, "M5": 0xd0b080, "M6": 0x80c0c0,
@@ -66,8 +69,15 @@ def layout_picture(arguments):
         view.set_layer_properties(layer, properties)
         layer.next()
 
-    view.zoom_fit()
-    view.save_image(arguments.image, 1600, 840)
+    if arguments.window:
+        x0, y0, x1, y1 = arguments.window
+        view.zoom_box(db.DBox(x0, y0, x1, y1))
+        view.save_image(arguments.image, 1600, round(1600 * (y1 - y0) / (x1 - x0)))
+    else:
+        view.zoom_fit()
+        view.save_image(arguments.image, 1600, 840)
+    if arguments.generator:
+        note_generator(arguments.image, arguments.generator)
 
 
 # UNITS MODE
@@ -242,6 +252,9 @@ def main():
     layout_mode.add_argument("image")
     layout_mode.add_argument("lefs", nargs="+")
     layout_mode.add_argument("--routed", action="store_true")
+    layout_mode.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                             help="a close-up of this box in um, with the wiring from M1 to M4")
+    layout_mode.add_argument("--generator", default="")
     units_mode = modes.add_parser("units")
     units_mode.add_argument("map")
     units_mode.add_argument("image")
