@@ -151,12 +151,12 @@ reference register's clock arrives about 105 ps after the ideal edge.
 OpenSTA leaves the arcs from a flop's set and clear pins to its output out by default
 (``sta_preset_clear_arcs_enabled``), and the sign-off timing does so too, so the sign-off command
 does not time this path. ``make eco-report`` times it with those arcs enabled, on the sign-off
-run's parasitics and libraries. In run 27 the pin reaches ``hreadyout`` in 192.1 ps and ``hresp`` in
-193.2 ps at SS (slack +1,337.8 ps), and in 99.5 and 102.6 ps at FF, well inside the 1.5 ns of the
-specification.
+run's parasitics and libraries. In run 28 the pin reaches ``hreadyout`` in 196.1 ps and ``hresp`` in
+193.8 ps at SS (slack +1,333.9 ps), and in 101.6 and 103.0 ps at FF, well inside the 1.5 ns of the
+specification (run 27, with the flop of ``hreadyout`` at the old flop: 192.1 and 193.2 ps at SS).
 
 The recovery check of the two flops falls under the pin's bound of one ``clk_core`` period to
 every register, which the sign-off command does time: at SS the pin reaches ``SETN`` and ``RESETN``
-in 45.7 and 45.8 ps, against 950.2 and 961.6 ps. Their removal check is left out with the pin's
+in 47.0 ps each, against 949.8 and 961.8 ps (run 28; slack +902.9 and +914.8 ps). Their removal check is left out with the pin's
 other hold checks, because the proof ``reset_release_async`` shows that the flops hold 1 and OKAY
 whichever value they take at the release edge.

@@ -10,12 +10,11 @@ it. They give what the chip needs to place, supply, clock and time the block.
 Unless a line says otherwise, figures are from run 18: the final layout of commit 4bd56d8, its
 sign-off run, and ``make handoff`` on that layout. Run 22 rebuilt the same layout from a clean
 checkout. The timing models, their check and the timing of ``scan_en`` in mode ``shift`` are those
-of release 1.1 (run 24, on the layout of run 22). Release 1.2 (run 27) is that layout with the
+of release 1.1 (run 24, on the layout of run 22). Release 1.2 (run 28) is that layout with the
 functional ECO of ``doc/eco.rst``, which changes only the AHB-Lite slave's two response flops and
-their neighbourhood, and its figures equal release 1.1's except where these notes say. Release 1.1
-is signed off. Release 1.2 is not: its ECO routed 13 nets again against a plan of 12, which stands
-in ``signoff/pending``, and every other check of its sign-off passed. ``make handoff`` builds the
-views of release 1.2, and ``make handoff HANDOFF_LAYOUT=base`` those of release 1.1.
+their neighbourhood, and its figures equal release 1.1's except where these notes say. Both
+releases are signed off. ``make handoff`` builds the views of release 1.2, and ``make handoff
+HANDOFF_LAYOUT=base`` those of release 1.1.
 
 Views
 -----
@@ -213,8 +212,8 @@ during either reset.
 
 From release 1.2 the two response flops of the AHB-Lite slave are set and cleared asynchronously
 by ``hresetn``, so that ``hreadyout`` is 1 and ``hresp`` OKAY at the pins at most 1.5 ns after the
-pin falls, at any phase of ``hclk``. From pin to pin this takes 192.1 ps at SS and 99.5 ps at FF
-(run 27, ``make eco-report``). The timing models carry no arc for it, because ``hresetn`` is
+pin falls, at any phase of ``hclk``. From pin to pin this takes 196.1 ps at SS and 101.6 ps at FF
+to ``hreadyout``, and 193.8 and 103.0 ps to ``hresp`` (run 28, ``make eco-report``). The timing models carry no arc for it, because ``hresetn`` is
 bounded, not clocked, and the sign-off timing leaves the flops' preset and clear arcs out. The master must drive ``htrans`` IDLE from the edge after
 ``hresetn`` falls until the release, as AHB-Lite asks. The proof that the two flops hold 1 and OKAY
 through the release whichever value they take at the release edge (``make eco-proofs``,
@@ -442,11 +441,11 @@ What the chip applies, and what it must not apply again:
      - 321.1
      - 349.0
    * - ``hresetn``
-     - 865.8
-     - 888.5
-     - 901.7
+     - 863.9
+     - 887.6
+     - 901.0
 
-These are release 1.2's figures (run 27, ``scripts/check_views`` on ``make handoff``). In release
+These are release 1.2's figures (run 28, ``scripts/check_views`` on ``make handoff``). In release
 1.1 ``hresetn`` left 813.4, 853.3 and 875.4 ps, because it also reached the response flops'
 next-state gates. The same bound covers the reset's way through the gates of the four handshake outputs.
 

@@ -37,3 +37,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 25_clean_checkout_1_1,6_final (make signoff from an empty build folder on 939dfde; SIGNOFF PASS; databases equal to run 22),0.0100,0,0.0010,0,0,14225,100497
 26_response_eco,6_final of the variant eco (six attempts; frozen 7 of 7; goals failed: nets_rerouted 80 then 13 against 12),0.0100,0,0.0010,0,0,14225,100501
 27_release_1_2,6_final (make signoff on 724fe04: che SIGNOFF PASS; che_eco 28 passed with goals failed on nets_rerouted 13; frozen layout rebuilt from an empty folder equal to run 22),0.0100,0,0.0010,0,0,14225,100501
+28_release_1_2_signoff,6_final (make signoff on b38e28e: che SIGNOFF PASS 29; che_eco SIGNOFF PASS 29 with nets_rerouted 12 against 12; new cells placed clear of frozen wires and routed with every other net held; frozen layout rebuilt from an empty folder equal to run 22),0.0100,0,0.0010,0,0,14225,100501

@@ -21,25 +21,24 @@ is `runs/che_final.png`.
 
 ## Status
 
-The current release is 1.2 (`runs/27_release_1_2.rst`), and it is **not signed off**: one goal of
-its own ECO configuration is missed by one net. Release 1.2 is release 1.1's frozen layout with a
-functional ECO that sets and clears the AHB-Lite response flops from `hresetn`, so that
-`hreadyout` is high and `hresp` OKAY at the pins from the fall of a bus reset, as AHB-Lite asks
-(`doc/eco.rst`, `runs/26_response_eco.rst`). One `make -k -j 4 signoff ECO_SIGNOFF_ARGS=--record`
-on a clean checkout (run 27: commit d7be3a5, moved to 724fe04, which changes only the ECO's restore
-step, before that step ran) gave `SIGNOFF PASS che: 29 passed` on the frozen
-layout and `SIGNOFF FAIL che_eco: 28 passed; failed: goals` on the ECO's, with every project check
-passing on both layouts. The one failure is `nets_rerouted: 13 (at most 12)`: the new flop's own M2
-shapes lie on a neighbour's frozen wire, which had to be routed again, and the row stands in
-`signoff/pending`. With it there, the ECO's configuration is open, not signed off, and
-`signoff run signoff/che_eco.toml --release` fails on that goal alone (`SIGNOFF FAIL che_eco: 29
-passed; failed: goals`, run 27). `make handoff` built every view of the ECO's layout, and
-`scripts/check_views` passed on them. The ECO added 6 cells, removed
-2 and moved or resized none, and its timing, DRC, LVS, equivalence, bench, mutants and coverage
-all pass.
+The current release is 1.2 (`runs/28_release_1_2_signoff.rst`), and it is **signed off**.
+Release 1.2 is release 1.1's frozen layout with a functional ECO that sets and clears the AHB-Lite
+response flops from `hresetn`, so that `hreadyout` is high and `hresp` OKAY at the pins from the
+fall of a bus reset, as AHB-Lite asks (`doc/eco.rst`, `runs/26_response_eco.rst`). Run 28 rebuilt
+the frozen layout from an empty build folder (`make finish` at commit 021e532, the same databases
+as run 22's), and then one `make -k -j 4 signoff ECO_SIGNOFF_ARGS=--record` on that clean checkout
+at commit b38e28e gave `SIGNOFF PASS che: 29 passed` on the frozen layout and `SIGNOFF PASS
+che_eco: 29 passed` on the ECO's, with every project check passing on both layouts (make exit 0,
+1 h 2 min). The ECO added 6 cells, removed 2, moved or resized none and routed 12 nets again,
+its plan's figures: the new cells stand where no frozen wire meets their own shapes, and the
+router routes the twelve nets with every other net held (`doc/eco.rst`, Places and Routing
+rounds). Release 1.2's first layout, run 27 (`runs/27_release_1_2.rst`), had missed the nets goal
+by one. On run 28's build, `signoff run signoff/che_eco.toml --release` at commit 7205521 gave
+`SIGNOFF PASS che_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and `make
+handoff` built every view of the ECO's layout, with `scripts/check_views` passing.
 
-Release 1.1 stays buildable: make rebuilds its frozen layout (run 27 rebuilt it from an empty build
-folder to the same bytes as run 22), `signoff/che.toml` judges it, and `make handoff
+Release 1.1 stays buildable: make rebuilds its frozen layout (runs 27 and 28 rebuilt it from an
+empty build folder to the same bytes as run 22), `signoff/che.toml` judges it, and `make handoff
 HANDOFF_LAYOUT=base` builds its views. In that layout `hreadyout` and `hresp` keep their value from
 the fall of `hresetn` to the first `hclk` edge, which release 1.2 mends.
 
@@ -63,10 +62,9 @@ with the project's own checks passing (`make signoff` exit 0, 2 h 31 min). Its d
 placement to the final layout, are the same files as those of run 18 (`runs/17_closure.rst`,
 commit 4bd56d8), and its figures equal run 18's. That layout was release 1.0
 (`runs/19_release_1_0.rst`). The table below names run 22 for the frozen layout, runs 23 and 24 for
-the shift timing and the models, and run 27 for release 1.2's ECO layout, whose figures equal the
-frozen layout's except where the table says. `signoff/pending` holds the ECO's missed goal and one
-item of the project's own that the command does not judge (the clock tree's group spread against
-the plan's target).
+the shift timing and the models, and run 28 for release 1.2's ECO layout, whose figures equal the
+frozen layout's except where the table says. `signoff/pending` holds one item of the project's own
+that the command does not judge (the clock tree's group spread against the plan's target).
 
 ## RTL freeze
 
@@ -123,8 +121,8 @@ run.
 | port budgets | ms 380, fc 470, dec 425, rc 520 ps; AHB 1.0 ns; 3.0 ns in shift | constrained with `at_mean_arrival`; met | run 22; `scan_en` run 23 |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 | run 22, sign-off `mutants` |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches | run 22, sign-off `coverage` |
-| AHB-Lite reset response (release 1.2) | `hreadyout` high and `hresp` OKAY during a bus reset (AHB-Lite, section on reset); within 1.5 ns of the fall of `hresetn` | set and cleared by the pin: 192.1 ps at SS, 99.5 ps at FF from the pin to `hreadyout`; the ECO's bench passes 12 of 12 runs, and fails `ahb`, `reset_host` and `reset_both` on the frozen RTL; `reset_release_async` proved | run 27, `make eco-report`, sign-off `bench`, `make eco-bench-frozen`, `make eco-proofs` |
-| ECO of release 1.2 | the plan's 6 cells added, 2 removed, 0 resized, 12 nets routed again | 6 added, 2 removed, 0 resized, 0 moved, **13 nets routed again (missed by one)**; ports, pins, pin order, outline, placement and clock tree kept; every other sign-off check of `signoff/che_eco.toml` passes (28), with the same worst setup and hold as release 1.1 (SS hold +3.0 ps against +3.3) and coverage 99.4% of lines, 98.7% of branches | run 27, sign-off `frozen` and `goals` |
+| AHB-Lite reset response (release 1.2) | `hreadyout` high and `hresp` OKAY during a bus reset (AHB-Lite, section on reset); within 1.5 ns of the fall of `hresetn` | set and cleared by the pin: 196.1 ps at SS, 101.6 ps at FF from the pin to `hreadyout`; the ECO's bench passes 12 of 12 runs, and fails `ahb`, `reset_host` and `reset_both` on the frozen RTL; `reset_release_async` proved | run 28, `make eco-report`, sign-off `bench`, `make eco-bench-frozen`, `make eco-proofs` |
+| ECO of release 1.2 | the plan's 6 cells added, 2 removed, 0 resized, 12 nets routed again | 6 added, 2 removed, 0 resized, 0 moved, 12 nets routed again; ports, pins, pin order, outline, placement and clock tree kept; every sign-off check of `signoff/che_eco.toml` passes (29), with the same worst setup and hold as release 1.1 and 561,137 um of wire, 1,023,713 vias | run 28, sign-off `frozen` and `goals` |
 
 ## Hand-off views
 
@@ -200,12 +198,20 @@ The flow's set-up step builds the memory list from the installed platform withou
 
 ## Open items
 
-- `signoff/pending`, `che_eco:goals:nets_rerouted`: release 1.2's ECO routes 13 nets again against
-  its plan's 12. The new `DFFASRHQNx1` has M2 shapes of its own on the frozen M2 wire of `net13406`,
-  which must therefore be routed again. A site for the new flop that no other net's M2 wire
-  crosses was not tried. Release 1.2 is not signed off for this alone (`runs/26_response_eco.rst`).
-- The ECO stage's own checks in `eco/response_restore.tcl` (the 12 nets of the stage, and no
-  marker between a restored net and the new wiring) were not run on a spoiled input.
+- The ECO stage leans on three behaviours of the router (`doc/eco.rst`, Routing rounds): it keeps
+  the design that it first reads for the rest of a session, so the places check and each routing
+  round run in processes of their own; it cannot write its result for special nets' pins, so the
+  675 port nets are not held (the restore step gives 7 changed nets their frozen wiring back in
+  run 28) and the held nets' pins and global-routing guides leave them while it runs; and it does
+  not price M2's corner spacing against held wiring, so its checker judges each round and marked
+  neighbours stay plain in the next (three rounds in run 28). The held nets come back without
+  their global-routing guides, which no later step reads.
+- Of the ECO stage's own guards, only the places check was run on a spoiled input
+  (`make eco-places-bad`). The rounds' conflict check fired on the real layout (2 and 1 conflicts
+  in run 28's first two rounds); the restore step's checks (the 12 nets of the stage, and no
+  marker between a restored net and the new wiring) were not run on a spoiled input. The restore
+  step's window check covers 15 um round the new cells, and the rounds' check the box of the
+  stage's pins, 2 um round it; the sign-off `routing` check covers the die.
 - No gate-level simulation with delays of a bus reset on the ECO layout was run.
 - `signoff/pending`, `clock_skew`: the clock tree's register groups end 30.0 ps apart at SS after
   the repair that follows the tree (the plan's target is 25 ps), with the free tree the latest.
@@ -216,8 +222,8 @@ The flow's set-up step builds the memory list from the installed platform withou
   `ahb_reset_first_edge` has left `signoff/pending`.
 - The ECO's path from `hresetn` through the response flops' set and clear to `hreadyout` and
   `hresp` is not timed by the sign-off command, because OpenSTA leaves preset and clear arcs out
-  by default. `make eco-report` times it with those arcs enabled: 192.1 ps at SS and 99.5 ps at FF
-  (run 27), against the specification's 1.5 ns. The SDC's bound for it, counted from the port
+  by default. `make eco-report` times it with those arcs enabled: 196.1 ps at SS and 101.6 ps at FF
+  (run 28), against the specification's 1.5 ns. The SDC's bound for it, counted from the port
   reference register's clock, is 1,529.9 ps at SS, about 30 ps looser than 1.5 ns
   (`doc/eco.rst`, Timing).
 - The ECO's bench checks the response at every `hclk` edge after a fall of `hresetn`, 20 ps after
