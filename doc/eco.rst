@@ -74,7 +74,7 @@ Places
 The new flop has M2 shapes of its own on each of the six M2 tracks inside its row, which the scan
 flop that it replaces has not. Where a frozen M2 wire of another net crosses its site, that net
 would have to be routed again, a thirteenth. Release 1.2's first layout (run 27) met this: legalized
-at the old flop, ``hreadyout``'s new flop stood on the frozen M2 wire of ``net13406``.
+one row above the old flop, ``hreadyout``'s new flop stood on the frozen M2 wire of ``net13406``.
 
 ``eco/response_places.tcl`` therefore chooses each new cell's place itself, on the frozen database
 with the twelve nets' wires removed. A place is a run of free sites in a row, with the cell in the
@@ -153,7 +153,8 @@ OpenSTA leaves the arcs from a flop's set and clear pins to its output out by de
 does not time this path. ``make eco-report`` times it with those arcs enabled, on the sign-off
 run's parasitics and libraries. In run 28 the pin reaches ``hreadyout`` in 196.1 ps and ``hresp`` in
 193.8 ps at SS (slack +1,333.9 ps), and in 101.6 and 103.0 ps at FF, well inside the 1.5 ns of the
-specification (run 27, with the flop of ``hreadyout`` at the old flop: 192.1 and 193.2 ps at SS).
+specification (run 27, with the flop of ``hreadyout`` legalized one row above the old flop: 192.1 and
+193.2 ps at SS).
 
 The recovery check of the two flops falls under the pin's bound of one ``clk_core`` period to
 every register, which the sign-off command does time: at SS the pin reaches ``SETN`` and ``RESETN``
