@@ -211,3 +211,11 @@ What failed or was not checked
   rounds.
 - The held nets come back without their global-routing guides.
 - No gate-level simulation with delays of a bus reset was run.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 953aa14 with an empty ``HOME`` passed 7 of 7 in 44 min 6 s
+(00:04 to 00:48, beside the release check and ``make handoff``): model 2 s, unit 125 s, bench
+627 s, place 1,657 s, early 162 s, test 72 s, and the ECO's checks 2,645 s beside the others. The
+commits after 953aa14 change only documents and run records.
