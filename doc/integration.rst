@@ -190,9 +190,11 @@ corner. The clock ports load the chip's tree with 5.0 fF (``clk_core``) and 2.7 
 Resets
 ------
 
-Both resets assert asynchronously and are released inside the block through a two-flop
-synchronizer on their own clock, so the chip needs no synchronizer of its own. Both clocks must run
-during either reset.
+Each reset pin is asynchronous to the clocks. Its fall and its rise both reach the logic of its
+domain through a two-flop synchronizer on its own clock, while the four stream handshake outputs
+(``rst_core_n``) and, from release 1.2, the AHB-Lite response (``hresetn``) follow the pin at once.
+The chip needs no synchronizer of its own. Both clocks must run at all times, during either reset
+too.
 
 .. list-table::
    :header-rows: 1

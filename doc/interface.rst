@@ -18,7 +18,9 @@ Ports
 
 All stream ports are synchronous to ``clk_core``. A beat is transferred in a cycle where valid and
 ready are both high at the rising edge. Every output comes from a flop. ``ms_ready``, ``fc_ready``,
-``dec_valid`` and ``rc_valid`` are also forced low while ``rst_core_n`` is low.
+``dec_valid`` and ``rc_valid`` are also forced low while ``rst_core_n`` is low. Once ``dec_valid``
+or ``rc_valid`` is high, it stays high, with ``dec_data`` or ``rc_data`` unchanged, until the beat is
+taken or ``rst_core_n`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +207,9 @@ ignored. The fc beats of a minislot are accepted only after the first ms beat of
 beats belongs to the k-th minislot.
 
 For each minislot the block sends ``F`` rc beats, in the same layout, and ``R`` dec beats, one for
-each ms beat and with the same positions. Unused positions of the last beat are zero. Both output
-streams keep the order of the minislots. They are independent of each other, and an rc beat is
-offered as soon as its four refined coefficients are formed.
+each ms beat and with the same positions. Unused positions of the last dec beat and of the last rc
+beat are zero. Both output streams keep the order of the minislots. There is no fixed order between
+dec and rc beats, and an rc beat is offered as soon as its four refined coefficients are formed.
 
 Processing
 ----------
@@ -286,7 +288,8 @@ of the first pass, the re-estimate and the second pass in every frame.
 An fc beat is written into the coefficient memory as two words, one in each of the next two frames
 (one word if the beat carries only subcarriers of one pair). ``fc_ready`` is high only while the fc
 beat register is empty and the first ms beat of the minislot that the next fc beat belongs to has
-been accepted. So fc beats are accepted at most once every eight cycles.
+been accepted. So after a beat accepted in frame ``g``, the next fc beat is accepted no earlier than
+frame ``g + 2`` when the beat has two words, and no earlier than frame ``g + 1`` when it has one.
 
 A minislot is complete at the end of the frame in which the later of its last ms beat and its last
 fc word is written. An ms beat accepted in the last cycle of frame ``f`` is written in frame
@@ -334,12 +337,19 @@ Rates below the full rate:
 
 - A one-symbol minislot runs at 0.5 samples per cycle, because of the word budget, and its fc beats
   are limited alike. Every row still reaches its second pass exactly 32 frames after its first.
-- The block holds 16 minislots from their first ms beat to the end of their second pass, which for
-  a minislot of ``R`` rows is about ``2R + 33`` frames. A stream of one-row minislots therefore runs
-  at 16 minislots per 35 frames.
+- The block holds 16 minislots, each in a slot from its first ms beat to the end of its second
+  pass, which for a minislot of ``R`` rows is about ``2R + 33`` frames. A slot can take the first ms
+  beat of a new minislot from the frame after the second-pass frame of the last row of the minislot
+  that it held. The fc beat of a one-row minislot can only follow its ms beat, so when the ms beat
+  is accepted in frame ``A`` the last fc word is written in frame ``A + 2`` (``A + 3`` when the
+  minislot has three or four subcarriers), the first pass starts at ``A + 3`` (``A + 4``) and the slot
+  is free again from frame ``A + 36`` (``A + 37``). A stream of one-row minislots therefore runs at
+  16 minislots per 36 frames, or per 37 frames when they have three or four subcarriers.
 - ``dec_ready`` low holds the whole row pipeline once the dec output buffer has no room for the rows
   already in the second pass, and ``rc_ready`` low holds it once the rc output buffer has no room
-  for the beats that rows in flight can complete. No beat is ever dropped. While the pipeline is
+  for the beats that rows in flight can complete. The dec output buffer has six entries, one
+  reserved by each row at its second-pass read, and the rc output buffer sixteen, reserved at the
+  first-pass read of the row that completes them. No beat is ever dropped. While the pipeline is
   held, ``ms_ready`` keeps accepting beats until the 16 minislot slots are full.
 
 Registers
@@ -347,10 +357,10 @@ Registers
 
 The register bank is an AHB-Lite slave on ``hclk``. Only aligned 32-bit accesses (``hsize`` = 2)
 are supported. A transfer with any other size, or to an address not listed, gets the two-cycle
-ERROR response and has no effect. A write to a read-only register also gets ERROR. IDLE and BUSY
-transfers get a zero-wait OKAY. Configuration registers answer with no wait state. Counter reads
-wait (``hreadyout`` low) for the snapshot handshake with the core, which takes at most 12
-``hclk`` cycles.
+ERROR response, with no wait state before it, and has no effect. A write to a read-only register
+also gets ERROR. IDLE and BUSY transfers get a zero-wait OKAY. Configuration registers answer with
+no wait state. Counter reads wait (``hreadyout`` low) for the snapshot handshake with the core,
+so a counter read has at most 12 wait states.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +380,8 @@ wait (``hreadyout`` low) for the snapshot handshake with the core, which takes a
      - RO
      - 0x00000000
      - [0] ``LOAD_BUSY``, a configuration load is pending or in flight; [1] ``CORE_RESET``, the
-       core is in reset
+       core is in reset, 1 from at most 4 ``hclk`` cycles after ``rst_core_n`` falls until at most
+       4 ``hclk`` cycles after it rises
    * - 0x010
      - ``THRESH``
      - RW
@@ -395,7 +406,8 @@ wait (``hreadyout`` low) for the snapshot handshake with the core, which takes a
      - ``MINISLOTS``
      - RO
      - 0
-     - minislots whose second pass has ended, modulo 2**32
+     - minislots whose last decisions have been formed, which is no later than the offer of their
+       last dec beat, modulo 2**32
    * - 0x024
      - ``EXCLUDED``
      - RO
@@ -422,6 +434,8 @@ end of its refined coefficients.
 - Any write to a configuration register starts a load of the whole set, taken from the registers
   when the load is sent. A write that arrives while a load is in flight marks another load, which is
   sent when the first completes, so the core always ends with the last values written.
+- Each reset also starts such a load, and ``STATUS.LOAD_BUSY`` is 1 from the release of either
+  reset until that load has been made current.
 - ``STATUS.LOAD_BUSY`` is 1 from the write's data phase until the load that carries it has been
   made current. A minislot whose first pass starts after ``LOAD_BUSY`` has read as 0 uses the new
   values. A minislot whose first pass started before the write's data phase uses the old ones. A
@@ -440,8 +454,10 @@ and returns 0.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own
-domain. Both clocks must run during either reset.
+Each reset pin is asynchronous to the clocks. Its fall and its rise both reach the logic of its
+domain through a two-flop synchronizer on its own clock, while the four stream handshake outputs
+(``rst_core_n``) and, from release 1.2, the AHB-Lite response (``hresetn``) follow the pin at once.
+Both clocks must run at all times, during either reset too.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +469,8 @@ domain. Both clocks must run during either reset.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - every minislot in flight and its data, the slots, both output buffers, the counters and both
-       configuration copies
+       configuration copies. After it, the ms stream begins with the first beat of a minislot and
+       the fc stream with the first beat of that minislot's group.
      - keeps its registers. Counter reads complete at once with 0. Once the core is out of reset
        the whole configuration is loaded again, and ``ms_ready`` and ``fc_ready`` stay low until that
        load has been made current.

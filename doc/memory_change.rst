@@ -49,9 +49,12 @@ Latency and throughput
 The testbench measures port latency and throughput exactly as the interface specification (Timing)
 states them. In the sign-off bench of run 18, ``latency_cycles`` is 149 and ``minislot_cycles``
 is 256, as specified. The sustained runs give 48, 64, 80 and 96 cycles a minislot for 16 x 3, 16 x
-4, 16 x 5 and 16 x 6, and a one-row minislot reaches its first dec beat 148 cycles after its ms
-beat. The gate-level runs pass all 24, the twelve tests on the synthesized and on the final
-netlist.
+4, 16 x 5 and 16 x 6. For a one-row minislot the bench gives ``one_row_latency_cycles`` 148, counted
+from the earliest first-pass start that its ms beat and the minislot before it allow, which is five
+cycles after the ms beat when the minislot comes alone. From the ms beat itself the first dec beat
+follows 153 cycles later, or 157 when the minislot has three or four subcarriers, because its fc
+beat can only follow the ms beat (interface specification, Timing). The gate-level runs pass all
+24, the twelve tests on the synthesized and on the final netlist.
 
 Removal of the 256x128
 ----------------------

@@ -103,7 +103,7 @@ run.
 | clock tree | clock-pin slew at most 60 ps (SDC) | 44.8 ps worst at TT (sign-off `clocks`); 57.0 ps worst at SS over every tree pin, both modes and three corners (`scripts/clock_slew`) | run 22 |
 | skew | port registers near the clock's mean arrival | port skew 45.4 ps, clock skew 71.2 ps; sign-off `clocks` passes 16 of 16 | run 22 |
 | throughput | one 256-sample minislot every 256 cycles at two lanes | `minislot_cycles` 256 | bench `workload` |
-| latency | at most 180 cycles | `latency_cycles` 149 (last ms beat to first dec beat, full size); 148 for a one-row minislot | bench `latency` |
+| latency | at most 180 cycles | `latency_cycles` 149 (last ms beat to first dec beat, full size); `one_row_latency_cycles` 148 for a one-row minislot, counted from the earliest first-pass start that its ms beat and the minislot before it allow (five cycles after the ms beat when it comes alone); from the ms beat itself 153, or 157 with three or four subcarriers, by the Timing rules of the interface specification, because its fc beat can only follow the ms beat | run 28, bench `latency` (`runs/signoff.csv`) |
 | sustained rates | L/2 samples per cycle | 16 x 3, 16 x 4, 16 x 5, 16 x 6 at one row per frame (48, 64, 80, 96 cycles) | bench `rates` |
 | memories | ten `fakeram_256x64`, no `fakeram_256x128` | ten placed; `scripts/check_no_256x128` reads 58 netlists, layouts and databases in `make signoff` and the ten hand-off views, none names it | run 22 |
 | size | about 100,000 cells planned (the specification's estimate of 50,000, corrected by run 01); logic cells at most 1.5 times that | 99,615 cells synthesized (91,360 logic); 100,497 placed in the final layout, 3,114 of them hold buffers (run 11: 6,643) | run 22, sign-off `size` |
